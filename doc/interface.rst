@@ -1,0 +1,167 @@
+..
+   ==========================================================================
+   interface.rst: ports, registers and port timing
+   ==========================================================================
+
+=====================================
+Rubicon-SD detector: interface
+=====================================
+
+1. Top level ``sd_top``
+=======================
+
+1.1 Ports
+---------
+
+The following table gives the ports of ``sd_top``. Every port is registered
+next to its pin.
+
+==================  ====  =====  =========  ===================================
+Port                Dir   Bits   Clock      Function
+==================  ====  =====  =========  ===================================
+core_clk            in    1                 core clock, 1.06 GHz
+core_rst_n          in    1      async      core reset, active low
+hclk                in    1                 fabric clock, 400 MHz
+hresetn             in    1      hclk       fabric reset, active low, released
+                                            synchronously
+qr_valid            in    1      core_clk   tone stream item valid
+qr_ready            out   1      core_clk   tone stream ready
+qr_kind             in    2      core_clk   item kind (specification 2.1)
+qr_tone             in    11     core_clk   tone index
+qr_data             in    128    core_clk   item payload
+llr_valid           out   1      core_clk   LLR stream valid
+llr_ready           in    1      core_clk   LLR stream ready
+llr_tone            out   11     core_clk   tone index of the LLRs
+llr_data            out   128    core_clk   24 LLRs in bits 119:0, zeros above
+ahb_sel             in    1      hclk       HSEL
+ahb_addr            in    12     hclk       HADDR, byte address
+ahb_trans           in    2      hclk       HTRANS
+ahb_write           in    1      hclk       HWRITE
+ahb_size            in    3      hclk       HSIZE
+ahb_wdata           in    32     hclk       HWDATA
+ahb_ready           in    1      hclk       HREADY
+ahb_rdata           out   32     hclk       HRDATA
+ahb_readyout        out   1      hclk       HREADYOUT, always 1
+ahb_resp            out   1      hclk       HRESP, always 0 (OKAY)
+scan_en             in    1      both       scan shift enable
+scan_in             in    17     both       chains 0 to 15 core, 16 fabric
+scan_out            out   17     both       chain outputs
+==================  ====  =====  =========  ===================================
+
+Both streams transfer a beat in each cycle in which valid and ready are both
+1. A beat presented with valid may not be changed or withdrawn until it is
+taken. ``llr_valid`` does not wait for ``llr_ready``.
+
+1.2 Registers
+-------------
+
+The register file answers AHB-Lite transfers with zero wait states. An
+address phase is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]``
+are 1 and ``hresetn`` is 1. Write data of a byte or halfword transfer update
+only their byte lanes. Addresses not listed read 0 and ignore writes, and
+every transfer gets an OKAY response. The following table gives the
+registers.
+
+=======  ========  ====  =====  ===========  ===================================
+Offset   Name      Type  Bits   Reset        Function
+=======  ========  ====  =====  ===========  ===================================
+0x000    BUDGET    rw    5:0    47           expansion budget B, slots; writes
+                                             clamp to 16..47
+0x004    RADIUS    rw    16:0   0x1FFFF      initial radius R0
+0x008    SCALE     rw    7:0    16           LLR scale
+0x00C    STATUS    ro    0      1            CFG_BUSY, a transfer is pending or
+                                             in flight
+                         1      0            CORE_READY, the core domain is out
+                                             of reset and configured
+0x010    VECTORS   ro    31:0   0            results delivered on the LLR stream
+0x014    DROPS     ro    31:0   0            stack rows dropped, all tiles
+0x018    ID        ro    31:0   0x52534401   identification
+=======  ========  ====  =====  ===========  ===================================
+
+VECTORS and DROPS are snapshots of counters in the core domain, renewed
+continuously. They wrap at 2^32 and restart at 0 after a core reset.
+
+1.3 Requests that meet
+----------------------
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource.
+
+====================================  =========================================
+Case                                  Outcome
+====================================  =========================================
+a matrix and a vector of one tone in  the vector uses the last matrix of its
+the stream                            tone ahead of it in the stream, at any
+                                      back-pressure (DR-07)
+a matrix write and a vector read of   they never share a cycle at the
+one channel-store row                 channel store (specification 4.1)
+a path-SRAM read and write of one     never in one cycle (specification 4.2)
+row
+a configuration write and vectors in  a vector uses the configuration held at
+flight                                its tile's T0. A vector accepted on
+                                      ``qr_`` after STATUS.CFG_BUSY has read 0
+                                      following the write uses the new
+                                      values. A vector whose result left on
+                                      ``llr_`` before the write's data phase
+                                      used the old ones. For the others the
+                                      order is free, and each uses one whole
+                                      configuration, old or new.
+two writes to one register            the later write stands, and a transfer
+                                      follows it
+a write during a transfer             the transfer completes, and another
+                                      carrying the new value follows
+the end of each reset                 a full configuration transfer
+                                      (specification 5.4)
+two results at the merge in one       never (DR-13)
+cycle
+====================================  =========================================
+
+2. Hardened tile ``sd_tile``
+============================
+
+2.1 Ports
+---------
+
+The following table gives the ports of ``sd_tile``. Inputs are registered at
+the tile edge and outputs come from registers.
+
+==============  ====  =====  ========================================
+Port            Dir   Bits   Function
+==============  ====  =====  ========================================
+core_clk        in    1      core clock
+core_rst_n      in    1      synchronous reset, active low
+in_valid        in    1      item valid, one cycle
+in_kind         in    2      0 vector, 1 matrix low, 2 matrix high
+in_row          in    8      channel-store row, tone div 8
+in_data         in    128    payload as on ``qr_data``
+cfg_budget      in    6      expansion budget, clamped to 16..47
+cfg_radius      in    17     initial radius R0
+cfg_scale       in    8      LLR scale
+out_valid       out   1      result valid, one cycle
+out_row         out   8      row of the vector
+out_llr         out   120    24 LLRs
+out_drops       out   8      rows dropped in this vector, saturated
+scan_en         in    1      scan shift enable
+scan_in         in    16     chain inputs, west edge
+scan_out        out   16     chain outputs, east edge
+==============  ====  =====  ========================================
+
+Every ``out_`` bit is 0 when ``out_valid`` is 0. ``out_valid`` rises 127
+cycles after the vector's ``in_valid``. A tile needs vectors at least 56
+cycles apart, and takes matrix beats in any cycle. ``in_kind`` 3 is ignored.
+
+3. Port timing
+==============
+
+The following table gives the external delays, counted from the mean clock
+arrival at the port registers.
+
+=======================  =========  ===========  ============
+Ports                    Clock      Input delay  Output delay
+=======================  =========  ===========  ============
+``qr_*``                 core_clk   424 ps       424 ps
+``llr_*``                core_clk   377 ps       377 ps
+``ahb_*``, hresetn       hclk       1,375 ps     1,375 ps
+tile ``in_``, ``cfg_``   core_clk   450 ps
+tile ``out_``            core_clk                450 ps
+=======================  =========  ===========  ============

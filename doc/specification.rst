@@ -1,0 +1,575 @@
+..
+   ==========================================================================
+   specification.rst: Rubicon-SD block implementation specification
+   ==========================================================================
+
+=====================================
+Rubicon-SD detector: specification
+=====================================
+
+1. Design
+=========
+
+Rubicon-SD is a 4x4 MIMO list sphere detector for 64-QAM. It takes the QR
+block's tone stream, searches each rotated received vector with a depth-first
+tree search that is pipelined across the four tree levels, and sends 24
+five-bit max-log LLRs per tone to the LDPC decoder in tone order. The search
+follows "Staggered Sphere Decoding for MIMO detection", section III: each tree
+level has its own node processor and stack, children are enumerated by region
+lookup instead of sorting, stacks have a fixed depth and drop on overflow, and
+a comparator tree finds the best row of each stack.
+
+The design has two levels. The top level ``sd_top`` holds the stream
+interfaces, the tone dealer, the LLR merge, the AHB-Lite register file and
+eight instances of the hardened partition ``sd_tile``. Tone t is handled by
+tile t mod 8, which stores its channel matrix in row t div 8 of its channel
+store. The design closes on ASAP7 with the approved cell list at 1.06 GHz
+(943 ps) at the SS corner (0.63 V, 100 C).
+
+The following table gives the main figures.
+
+=================================  ==============================
+Figure                             Value
+=================================  ==============================
+Core clock                         1.06 GHz (943 ps)
+Fabric clock                       400 MHz, asynchronous
+Vectors per tile                   one per 56 core cycles
+Detector throughput                151.4 M vectors/s (144.1 needed)
+Tile latency, ``in_`` to ``out_``  127 cycles, fixed
+Stack rows per level and vector    ROWS = 16 (12 to 16 allowed)
+Leaf list                          16 leaves per vector
+Expansion budget B                 16 to 47 slots per level
+SRAM macros                        48 (6 per tile)
+=================================  ==============================
+
+2. Data formats
+===============
+
+2.1 Tone stream
+---------------
+
+Each beat of the tone stream carries one item, selected by ``qr_kind``. The
+following table gives the items.
+
+======  =====================  ==============================================
+Kind    Item                   Payload in ``qr_data``
+======  =====================  ==============================================
+0       received vector        bits 16n+15:16n hold value n (n = 0 to 7)
+1       matrix, low beat       bits 12n+11:12n hold matrix value n (0 to 7)
+2       matrix, high beat      bits 12n+11:12n hold matrix value n+8
+3       reserved               the beat is accepted and discarded
+======  =====================  ==============================================
+
+The received vector values are two's complement, in the order y1 real, y1
+imaginary, y2 real, and so on to y4 imaginary. The matrix values are 12-bit
+two's complement, in the order r11, r22, r33, r44, then the real and
+imaginary parts of r12, r13, r14, r23, r24 and r34. The diagonal is real and
+must be positive (1 to 2047). Unused payload bits are ignored. R and y share
+one scale, so that y = R s + n with s in odd integers.
+
+A matrix takes effect when its high beat arrives, with the low half taken from
+the last low beat received by that tile. A vector uses the last matrix of its
+tone that preceded it in the stream.
+
+2.2 Symbols and bit labels
+--------------------------
+
+A 64-QAM symbol is a pair of PAM indexes (a, b), each 0 to 7, standing for
+the point (2a - 7) + j(2b - 7). It is held as six bits {a, b}. The six code
+bits of a symbol are the Gray codes of a and of b, most significant bit first,
+where gray(a) = a xor (a >> 1). This is the IEEE 802.11 mapping.
+
+2.3 LLR output
+--------------
+
+Bits 5n+4:5n of ``llr_data`` hold LLR n, where n = 6(i - 1) + c for antenna
+i (1 to 4) and code bit c (0 to 5). Bits 127:120 are zero. ``llr_tone`` gives
+the tone. A positive LLR favours a code bit of 0.
+
+3. Search
+=========
+
+All arithmetic is two's complement and exact unless rounding or saturation is
+stated. sat_N(x) clamps x to the N-bit signed range, and sat±M(x) clamps it to
+-M to +M.
+
+3.1 Tree and metric
+-------------------
+
+Level 4 is the root, whose children are the symbols of antenna 4. A node at
+depth d has the symbols s4 down to s(5-d) decided. A leaf has all four. The
+metric of a node is the sum of its partial distances.
+
+3.2 Centres
+-----------
+
+The centre of the children at level i of a node is the complex value
+
+   c_i = sat_14( y_i - sum over j = i+1 to 4 of r_ij s_j )
+
+with each product taken on the symbol's point values, so
+Re(r s) = Re(r) Re(s) - Im(r) Im(s) and Im(r s) = Re(r) Im(s) + Im(r) Re(s).
+The root's centre is c_4 = sat_14(y_4), real and imaginary parts saturated
+apart.
+
+3.3 Region lookup and enumeration
+---------------------------------
+
+The children of a node at level i are enumerated from its centre c and the
+diagonal r = r_ii. For each of the real and imaginary parts v of c:
+
+1. The nearest index n0 is the number of boundaries m r, m in {-6, -4, -2, 0,
+   2, 4, 6}, with v >= m r.
+2. The offset is o = v - (2 n0 - 7) r, and its sign s is +1 if o >= 0, else -1.
+3. The index list is [n0, n0 + s, n0 - s] when both neighbours lie in 0 to 7,
+   [n0, n0 - s, n0 - 2s] when n0 + s does not, and [n0, n0 + s, n0 + 2s] when
+   n0 - s does not.
+
+The region bit is set when |o| of the real part is at least |o| of the
+imaginary part. Child e (0 to 7) takes the list positions (real, imaginary)
+of the following table, and its symbol is the pair of indexes at those
+positions.
+
+=====  ===================  ===================
+e      region bit set       region bit clear
+=====  ===================  ===================
+0      (0, 0)               (0, 0)
+1      (1, 0)               (0, 1)
+2      (0, 1)               (1, 0)
+3      (1, 1)               (1, 1)
+4      (0, 2)               (2, 0)
+5      (1, 2)               (2, 1)
+6      (2, 0)               (0, 2)
+7      (2, 1)               (1, 2)
+=====  ===================  ===================
+
+In the interior of the constellation this is the order of the eight nearest
+points under the l-infinity norm, ties going to the lower index. The order
+only decides which children are taken, and when. Metrics are always squared
+Euclidean distances (section 3.4).
+
+3.4 Partial distance
+--------------------
+
+The partial distance of symbol (a, b) at centre c with diagonal r is
+
+   d_re = Re(c) - (2a - 7) r,   d_im = Im(c) - (2b - 7) r
+
+   q = sat±127( (d + 8) >>> 4 )   for each of d_re and d_im
+
+   PD = q_re^2 + q_im^2
+
+where >>> is the arithmetic shift. PD is at most 32,258, and a leaf metric at
+most 129,032, so metrics are 17-bit unsigned values and never saturate.
+
+3.5 Stack rows
+--------------
+
+Each vector has a root row and three stacks of ROWS rows. Stack d (1 to 3)
+holds nodes of depth d. A row holds the following state. The path and centre
+are kept in the level's path SRAM, the rest in flip-flops.
+
+==========  =====  =========================================================
+Field       Bits   Meaning
+==========  =====  =========================================================
+valid       1      the row holds a node
+busy        1      an expansion of the row is in flight
+first       1      the row's next expansion belongs to the first descent
+k           3      index of the next child to be taken
+sym         6      symbol of child k
+metric      17     cumulative metric of child k (the row's key)
+base        17     the node's own metric
+path        18     the node's symbols s4, s3, s2 (6 bits each, unused zero)
+centre      28     the children's centre, real part in bits 13:0
+==========  =====  =========================================================
+
+3.6 Vector start
+----------------
+
+At the start of a vector every row is invalid, the leaf list is empty and the
+radius is the initial radius R0. The root row is valid with k = 0, first set,
+base 0, sym the symbol of child 0 at c_4 with r44, and metric its partial
+distance. The budget B, R0 and the LLR scale are those presented at the
+vector's arrival (section 4.1) and hold for the whole vector.
+
+3.7 Expansion
+-------------
+
+Time is counted in slots s = 0, 1, 2 and so on, and each slot has eight
+stages. In slot s < B, each of the four levels (the root row and stacks 1 to
+3) may start one expansion. Section 4.2 gives the stages in cycles. An
+expansion of a row R with symbol path P, centre c, child k of symbol sigma and
+metric m does the following.
+
+Stage 1 and 2, selection. The winner is the valid row of the level that is
+not busy, with the least metric and the lowest index among equals. With no
+such row the level is idle in this slot. The winner becomes busy.
+
+Stage 3, radius compare. Unless R's first flag is set, the expansion is
+cancelled when m >= the radius. A cancelled expansion frees R (valid and busy
+cleared) and has no other effect.
+
+Stage 8, results:
+
+- Push. For stacks above the leaves, the child node P + sigma gets the centre
+  c' for the next level (section 3.2), and its child 0 (sigma0) is enumerated
+  at c' with that level's diagonal. A new row is written in the next stack
+  with k = 0, sym = sigma0, metric = m + PD(sigma0), base = m, and first = R's
+  first flag. It goes to the lowest-indexed row of that stack that is invalid
+  at the start of the stage-8 cycle. If there is none, the row is dropped and
+  the vector's drop count advances (saturating at 255).
+- Leaf. For stack 3 the child is a leaf of metric m and goes to the leaf list
+  (section 3.8).
+- Parent update. If k = 7, R is freed. Otherwise R takes k + 1, the symbol
+  sigma' of child k + 1 at its own centre c, metric base + PD(sigma'), and
+  clears first and busy.
+
+The root expands into stack 1 in the same way, with c = c_4 and base 0.
+
+3.8 Leaf list and radius
+------------------------
+
+The leaf list holds up to 16 leaves (metric and four symbols) in ascending
+order of metric. A new leaf of metric m goes after every entry whose metric is
+at most m. When the list already holds 16 leaves, the last one falls out, and
+a leaf that would be seventeenth is dropped. After each insertion the radius
+is the metric of entry 15 when the list is full, and R0 otherwise.
+
+The first descent (child 0 at each level, from the root to a leaf) bypasses
+the radius compare through the first flag, so the list always ends with at
+least one leaf. Section 4.4 shows that the first descent always runs in slots
+0, 4, 8 and 12.
+
+3.9 LLRs
+--------
+
+After the last expansion, for each of the 24 code bits, M0 is the least
+metric of the list entries whose bit is 0, and M1 the least of those whose bit
+is 1. The LLR is
+
+   LLR = sat±15( ((M1 - M0) * scale + 512) >>> 10 )
+
+where scale is the 8-bit LLR scale. When no entry has the bit at 1 the LLR is
++15, and when none has it at 0 it is -15.
+
+4. Tile schedule
+================
+
+4.1 Vector timeline
+-------------------
+
+T0 is the cycle in which a vector is presented at the tile's ``in_`` pins
+(``in_valid`` high, ``in_kind`` 0). Every step is at a fixed offset from T0,
+given by the following table.
+
+=============================  =====================  ======================
+Step                           Cycles                 Notes
+=============================  =====================  ======================
+input register                 T0                     ``cfg_`` sampled too
+channel-store read             T0+1
+context load, multiples        T0+2                   r times 1 to 7
+root child 0                   T0+3 to T0+6           region, enumeration,
+                                                      square, sum
+search window                  S to S+2B-1            S = T0+7 or T0+8
+last expansion ends            S+2B+5 (<= T0+107)
+LLR pass, 16 list entries      T0+108 to T0+123
+LLR scaling and saturation     T0+124 to T0+125
+output register                T0+126
+``out_valid``                  T0+127                 one cycle
+=============================  =====================  ======================
+
+Slot s of a vector starts in cycle S + 2s. The tile has two search contexts,
+one per cycle parity: a free-running phase bit, 0 in the first cycle after
+reset, gives the context that owns each cycle. Vectors take contexts 0 and 1
+in turn, starting with context 0 after reset. S is T0+7 when that cycle
+belongs to the vector's context, and T0+8 otherwise. Because the LLR pass
+starts at T0+108 in either case, the latency is 127 cycles for every vector,
+budget and context (DR-01, DR-04).
+
+Vectors reach a tile at least 56 cycles apart. Matrix beats may arrive in any
+other cycle. A high beat arriving in cycle t is written to the channel store
+in cycle t+1, and a vector arriving in cycle T0 reads it in T0+1. Since one
+item arrives per cycle, a matrix write and a vector read never meet in one
+cycle, and a vector reads every matrix whose high beat arrived before it
+(DR-07).
+
+4.2 Expansion stages
+--------------------
+
+Stage n of slot s is cycle S + 2s + n - 1. All state read in a cycle is the
+state at its start, and all updates of a cycle take effect at its end. The
+following table gives the work of each stage.
+
+=====  ====================================================================
+Stage  Work
+=====  ====================================================================
+1      compare-select tree, stage 1: groups of four rows, all six pairs
+2      tree stage 2 on the group winners, winner marked busy, path SRAM
+       read address
+3      path SRAM read (218 ps), radius compare on the winner, product
+       select from the precomputed multiples of r_ij
+4      compressor and cancellation sum, saturation of the new centre
+5      region lookup of both centres against multiples of r_ii
+6      enumeration of child k+1 and of the new row's child 0, differences
+       rounded to 8 bits
+7      squarers and partial distances
+8      metric sums, push (flops and path SRAM), leaf insertion, parent update
+=====  ====================================================================
+
+The two contexts use alternate cycles at every stage, so a level starts one
+expansion a cycle and a context one every two. A row is busy from the end of
+its stage 2 to the end of its stage 8, so it can be selected at most once in
+every four slots.
+
+The consequences for one vector, in slots, are these.
+
+- A row pushed or updated in slot s is visible to selection from slot s + 4.
+- A row freed by a cancel in slot s is visible to selection and allocation
+  from slot s + 2 (the cancel lands at the end of cycle S + 2s + 2).
+- The radius compared in slot s reflects the leaves inserted in slots up to
+  s - 3.
+
+A path SRAM row is written only at a push, to a row that is invalid in that
+cycle, and read only at stage 2 of a valid winner, so a read and a write of
+one row never meet in one cycle.
+
+4.3 Contexts and the leaf list (DR-03, DR-05)
+---------------------------------------------
+
+The next vector of a context arrives at T0' >= T0 + 112, so its search starts
+at S' >= T0 + 119, after the previous vector's last expansion (T0 + 107). Its
+first leaf is written in stage 8 of slot 12, at S' + 31 >= T0 + 150. The LLR
+pass of the previous vector reads the list from T0 + 108 to T0 + 123, so no
+entry is written before it has been read. The new vector's empty list and
+radius R0 are held in a per-context count and radius that are set at S', and
+the LLR pass keeps its own copy of the count and of the scale, taken at
+T0 + 108. Budget, radius and scale are latched at T0 and held in the context,
+so a configuration change in traffic affects only later vectors.
+
+4.4 Budget range and first descent (DR-06)
+------------------------------------------
+
+The root expands child 0 in slot 0 and its new row is the only row of stack 1
+in slot 4, since the root's next push lands in slot 8. In the same way the
+first-descent rows are alone in stack 2 in slot 8 and in stack 3 in slot 12,
+and each bypasses the radius compare. The first leaf therefore reaches the
+list in every vector with B >= 13. B is held to 16 to 47: values written
+outside that range are clamped by the register file, and the tile clamps its
+``cfg_budget`` input as well.
+
+4.5 Logic depth per cycle (DR-10, DR-12)
+----------------------------------------
+
+The budget of a cycle is 943 ps less 28 ps of uncertainty, about 45 ps of
+clock to output, 25 ps of setup and 5% derate, about 800 ps. An LVT gate at
+SS with a fanout of two to four takes 35 to 50 ps, so a cycle holds about 16
+gate levels. The following table gives the planned depth of each stage.
+
+=====  =====================================================  ======
+Stage  Critical path                                          Levels
+=====  =====================================================  ======
+1      17-bit comparator, one-hot 4:1 select                  13
+2      17-bit comparator, one-hot select, busy set,
+       address encode                                         15
+3      SRAM clock to output (218 ps), 4:1 multiple select     5 + SRAM
+4      6:2 carry-save compressor, 18-bit carry-lookahead add,
+       saturation                                             16
+5      7 parallel 15-bit compares against m r, count encode   12
+6      offset magnitude compare, table select, subtract,
+       round and saturate                                     16
+7      8-bit squarer (7 x 7 magnitude) and 15-bit add          15
+8      17-bit add, free-row priority encode, write enables   14
+=====  =====================================================  ======
+
+The region lookup is split so that stage 5 compares the centre with the
+multiples m r and stage 6 forms the offset and its sign from the count. Work
+moves between stages 4 to 7 where placed timing shows a stage over budget.
+
+4.6 Tile reset
+--------------
+
+``core_rst_n`` is a synchronous, active-low reset in the tile. While it is
+low, ``out_valid`` is 0, ``in_`` transfers are ignored, and every vector in
+flight is discarded. The phase bit, the context toggle and all valid flags
+clear. Channel-store and path-SRAM contents are kept but are never read
+before they are written again. A vector in the first cycle with
+``core_rst_n`` high is accepted.
+
+5. Top level
+============
+
+5.1 Dealer
+----------
+
+A 56-cycle slot counter runs freely from the end of the core reset. Tile j
+receives vectors only in cycles where the counter equals 7j, seen at the tile
+after the broadcast bus. Items leave the input skid buffer in stream order.
+A matrix beat is sent to its tile in the next cycle. A vector waits until the
+cycle in which it reaches its tile at that tile's start slot, and until an
+entry of the output FIFO can be reserved for it. Because the head item blocks
+the ones behind it, the stream keeps its order at every tile, and tones in
+order sustain one vector every 7 cycles.
+
+``qr_ready`` comes from a flip-flop. It is 0 while the core domain is in
+reset, and after a core reset until the first configuration transfer has
+arrived (section 5.4).
+
+5.2 Broadcast and collection buses
+----------------------------------
+
+The broadcast bus runs along the north band. It has a register stage at the
+dealer output, one at the centre of the strip and one a quarter of the strip
+out on each side, so every tile sees the same number of stages. Each tile has
+its own valid. The configuration and the tile reset follow the same stages.
+The collection bus along the south band mirrors it. A tile drives all its
+``out_`` bits to 0 when ``out_valid`` is 0, so each stage ORs the tiles below
+it and encodes the tile number of the valid one. The LLR tone is rebuilt as
+{row, tile}.
+
+Start slots are distinct and latencies equal, so results reach the merge one
+at a time and in dispatch order (DR-13).
+
+5.3 Output FIFO
+---------------
+
+The merge is a FIFO of N entries of 131 bits (120 LLR bits and the tone),
+followed by the ``llr_`` output registers. An entry is reserved when a vector
+is dispatched and released when its result leaves on the LLR stream, so
+``llr_ready`` held low stalls the dealer and never loses a result. At full
+rate a vector is dispatched every 7 cycles and an entry is held from dispatch
+to its departure, about 3 + 127 + 3 + 2 = 135 cycles, which is 20 entries. N
+is 24, which leaves four entries for the output registers and for the
+start-up of the LDPC decoder's ``llr_ready``.
+
+5.4 Configuration and status
+----------------------------
+
+The register file is in the ``hclk`` domain. The configuration (budget, R0
+and scale) crosses to ``core_clk`` through a toggle handshake with two-stage
+synchronisers on the request and the acknowledge. Each transfer carries the
+whole configuration. A transfer is started by a register write, at the end of
+the ``hclk`` reset, and when the core side's synchronised reset-done signal
+rises, so every reset of either domain ends with a full transfer (DR-09). The
+data are held stable from the request until the acknowledge returns. The core
+side takes the data whenever its synchronised request differs from its
+acknowledge, including after its own reset, and then copies the acknowledge.
+
+The status counters (vectors delivered and rows dropped) cross the other way
+through a second toggle handshake that the fabric side repeats without end.
+Each completed handshake copies a snapshot taken in the core domain into the
+readable registers.
+
+5.5 Resets (DR-08, DR-09)
+-------------------------
+
+``core_rst_n`` is asynchronous at its pin and passes through a two-stage
+synchroniser in the core domain. The result resets the top's core logic and
+is pipelined to the tiles through the bus stages. While the core domain is in
+reset, ``qr_ready`` and ``llr_valid`` are 0, the FIFO is emptied and vectors
+in flight are discarded. The counters restart at 0. The configuration returns
+to the fabric side's values at the transfer that ends the reset.
+
+``hresetn`` is released synchronously to ``hclk`` by the system, as AMBA
+requires, and resets the register file directly, so an access in the first
+``hclk`` cycle after its release is taken. While it is low no transfer is
+taken, the registers return to their reset values, and these reach the core
+at the transfer that ends that reset. Traffic in the core domain goes on
+without a stop.
+
+6. Floorplan and clocking
+=========================
+
+6.1 Tile
+--------
+
+At 53% utilisation the tile core is about 14,000 um2 for about 4,800 um2 of
+routed cells and taps and 2,413 um2 of macros. The outline is about 118 x 119
+um and is fixed at RTL freeze from the routed cell area of the first full
+pass. The data flow from north to south. The ``in_`` pins are centred on the
+north edge, the ``cfg_`` pins beside them, and the ``out_`` pins are centred
+on the south edge.
+``scan_in`` is on the west edge and ``scan_out`` on the east edge, so the
+chains pass straight into the next tile. The three channel-store macros stand
+along the west and east edges with their pins facing the core, and the path
+SRAMs sit beside their stacks in the south half. Tiles route on M1 to M5,
+with M1 and M2 rails and vertical M5 straps as the power pins.
+
+6.2 Top
+-------
+
+The top is a 7:1 strip of about 1,015 x 145 um with the eight tiles in one
+row in R0 and channels of 8 um (10 um at most). The north band holds the
+dealer and the broadcast bus, the south band the collection bus and the
+merge. The tone-stream pins are centred on the north edge and the LLR pins on
+the south edge. A column west of tile 0 holds the register file, the
+synchronisers, the reset logic and the clock and scan entry. The top routes
+on M1 to M7, and M8 and M9 carry power. The top's straps on M6 to M9 join
+each tile on M6.
+
+6.3 Clocks
+----------
+
+The following table gives the clocks.
+
+============  ==========  ============  ==========  ====================
+Clock         Port        ``func``      ``shift``   Domain
+============  ==========  ============  ==========  ====================
+``core_clk``  core_clk    0.943 ns      10 ns       streams, tiles, merge
+``hclk``      hclk        2.5 ns        10 ns       register file
+============  ==========  ============  ==========  ====================
+
+The clocks are asynchronous. Setup uncertainty is 28 ps and hold uncertainty
+8 ps in both modes, with 5% OCV derates. ``scan_en`` is 1 in ``shift`` and 0
+in ``func``. ``core_clk`` enters at the west edge, and a placed trunk takes it
+to the centre of the strip, where a balanced tree feeds the eight tile clock
+pins and the top's flops. Each tile has its own tree of about 200 to 250 ps
+at SS. The top delays its own sinks by the tile's insertion delay, read from
+the tile's timing view at each corner, so that skew across the hierarchy
+stays within 100 ps (DR-11).
+
+Every flop has a synchronous reset, since ASAP7 scan flops have no reset pin,
+and every flop is on a scan chain except the first stage of each
+synchroniser. The top has 16 chains in the core domain, each passing through
+the eight tiles in order, and one chain in the fabric domain. A tile has 16
+chains. Clock gates are ICG cells behind a wrapper, with the test enable on
+``scan_en``.
+
+7. Power
+========
+
+For IR analysis each channel-store macro takes 2.0 mW and each path macro
+1.5 mW. The 3% static-drop limit per rail is shared as 2.0% in the tile and
+1.0% in the top, since the drops add.
+
+8. Timing budgets
+=================
+
+The top's port budgets are the specification's external delays, counted from
+the mean clock arrival at the port registers. The following table gives them.
+
+=========  ===========  ============  =======
+Ports      Input delay  Output delay  Clock
+=========  ===========  ============  =======
+``qr_*``   424 ps       424 ps        core_clk
+``llr_*``  377 ps       377 ps        core_clk
+``ahb_*``  1,375 ps     1,375 ps      hclk
+hresetn    1,375 ps                   hclk
+=========  ===========  ============  =======
+
+Every top port is registered next to its pin. A tile port is registered at
+the tile edge. The quarter-stage registers of the buses lie up to about 250 um
+from the farthest tile pin they serve. At about 0.45 ps per um for a buffered
+M5 and M6 route, plus 50 ps of clock to output, that is about 160 ps, so each
+tile port is given 450 ps outside the tile, which leaves the top more than
+twice the wire delay and the tile about 400 ps from its pin to its first
+register. The ``cfg_`` ports are timed like ``in_``.
+
+9. Verification
+===============
+
+A bit-exact model of the tile, cycle by cycle within a vector, comes before
+the RTL. It also runs a floating-point max-log reference on random channels
+and reports how far their LLRs agree (DR-02). The tile and top testbenches
+compare the RTL with the model's results, and each sustained workload prints
+``FIGURE tile_interval_cycles``. The tile bench also prints ``FIGURE
+tile_latency_cycles``.
