@@ -324,8 +324,9 @@ every four slots.
 The consequences for one vector, in slots, are these.
 
 - A row pushed or updated in slot s is visible to selection from slot s + 4.
-- A row freed by a cancel in slot s is visible to selection and allocation
-  from slot s + 2 (the cancel lands at the end of cycle S + 2s + 2).
+- A row freed by a cancel in slot s is visible to selection from slot s + 2,
+  and to allocation by the push of slot s - 2 onwards, whose stage 8 falls in
+  cycle S + 2s + 3 (the cancel lands at the end of cycle S + 2s + 2).
 - The radius compared in slot s reflects the leaves inserted in slots up to
   s - 3.
 
