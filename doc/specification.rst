@@ -36,7 +36,7 @@ Fabric clock                       400 MHz, asynchronous
 Vectors per tile                   one per 56 core cycles
 Detector throughput                151.4 M vectors/s (144.1 needed)
 Tile latency, ``in_`` to ``out_``  127 cycles, fixed
-Stack rows per level and vector    ROWS = 16 (12 to 16 allowed)
+Stack rows per level and vector    ROWS = 12 (12 to 16 allowed)
 Leaf list                          16 leaves per vector
 Expansion budget B                 16 to 47 slots per level
 SRAM macros                        48 (6 per tile)
@@ -307,12 +307,14 @@ Stage  Work
 2      tree stage 2 on the group winners, winner marked busy, path SRAM
        read address
 3      path SRAM read (218 ps), radius compare on the winner, product
-       select from the precomputed multiples of r_ij
-4      compressor and cancellation sum, saturation of the new centre
-5      region lookup of both centres against multiples of r_ii
-6      enumeration of child k+1 and of the new row's child 0, differences
-       rounded to 8 bits
-7      squarers and partial distances
+       select from the precomputed multiples of r_ij, own centre against
+       the multiples of r_ii
+4      compressor and cancellation sum, saturation of the new centre, own
+       centre's offsets
+5      new centre against the multiples of r_ii, region bit and child k+1
+       differences
+6      new row's child 0, differences of both children rounded to 8 bits
+7      squarers
 8      metric sums, push (flops and path SRAM), leaf insertion, parent update
 =====  ====================================================================
 
@@ -382,16 +384,21 @@ Stage  Critical path                                          Levels
 8      17-bit add, free-row priority encode, write enables   14
 =====  =====================================================  ======
 
-The region lookup is split so that stage 5 compares the centre with the
-multiples m r and stage 6 forms the offset and its sign from the count. Work
-moves between stages 4 to 7 where placed timing shows a stage over budget.
+The region lookup is split so that one stage compares a centre with the
+multiples m r and the next forms the offset and its sign from the count. The
+own centre of the expanded row is read from the path SRAM in stage 3, so its
+lookup starts there, two stages ahead of the new centre's, and the metric
+sums of stage 8 add the base and both squares directly. Work moves between
+stages 3 to 7 where placed timing shows a stage over budget, and the slot and
+latency behaviour never changes.
 
 4.6 Tile reset
 --------------
 
-``core_rst_n`` is a synchronous, active-low reset in the tile. While it is
-low, ``out_valid`` is 0, ``in_`` transfers are ignored, and every vector in
-flight is discarded. The phase bit, the context toggle and all valid flags
+``core_rst_n`` is a synchronous, active-low reset in the tile. From the
+cycle after it is first sampled low until it rises, ``out_valid`` is 0.
+``in_`` transfers are ignored while it is low, and every vector in flight is
+discarded. The phase bit, the context toggle and all valid flags
 clear. Channel-store and path-SRAM contents are kept but are never read
 before they are written again. A vector in the first cycle with
 ``core_rst_n`` high is accepted.

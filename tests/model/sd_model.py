@@ -7,7 +7,7 @@ import argparse
 import os
 import sys
 
-ROWS = 16
+ROWS = 12
 LIST_SIZE = 16
 TILES = 8
 BUDGET_MIN = 16
