@@ -409,9 +409,12 @@ before they are written again. A vector in the first cycle with
 5.1 Dealer
 ----------
 
-A 56-cycle slot counter runs freely from the end of the core reset. Tile j
-receives vectors only in cycles where the counter equals 7j, seen at the tile
-after the broadcast bus. Items leave the input skid buffer in stream order.
+A 56-cycle slot counter runs freely from the end of the core reset and reads
+0 in the first cycle after it. A vector for tile j leaves the dealer's head
+register when the counter reads 7j and reaches the tile three cycles later,
+through the dealer output, centre and quarter stages, as the tile's reset
+does. Tile j therefore receives vectors only in cycles 7j (mod 56) counted
+from its own first cycle out of reset. Items leave the input skid buffer in stream order.
 A matrix beat is sent to its tile in the next cycle. A vector waits until the
 cycle in which it reaches its tile at that tile's start slot, and until an
 entry of the output FIFO can be reserved for it. Because the head item blocks
@@ -471,8 +474,11 @@ readable registers.
 -------------------------
 
 ``core_rst_n`` is asynchronous at its pin and passes through a two-stage
-synchroniser in the core domain. The result resets the top's core logic and
-is pipelined to the tiles through the bus stages. While the core domain is in
+synchroniser in the core domain. The synchronised reset is stretched to at
+least 16 cycles, so that results already on the collection bus are flushed and
+the fabric side always sees the reset-done signal fall and rise. The stretched
+reset resets the top's core logic and is pipelined to the tiles through the
+bus stages. While the core domain is in
 reset, ``qr_ready`` and ``llr_valid`` are 0, the FIFO is emptied and vectors
 in flight are discarded. The counters restart at 0. The configuration returns
 to the fabric side's values at the transfer that ends the reset.
@@ -481,8 +487,9 @@ to the fabric side's values at the transfer that ends the reset.
 requires, and resets the register file directly, so an access in the first
 ``hclk`` cycle after its release is taken. While it is low no transfer is
 taken, the registers return to their reset values, and these reach the core
-at the transfer that ends that reset. Traffic in the core domain goes on
-without a stop.
+at the transfer that ends that reset, which starts seven ``hclk`` cycles
+after the release, once the request forced low by the reset has settled at
+the core. Traffic in the core domain goes on without a stop.
 
 6. Floorplan and clocking
 =========================
