@@ -51,8 +51,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=gaps",
       "+test=config",
+      "+test=config +seed=2",
       "+test=matrix",
+      "+test=matrix +seed=2",
       "+test=reset",
       "+test=first_after_reset"
     ]

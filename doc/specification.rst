@@ -399,8 +399,9 @@ latency behaviour never changes.
 cycle after it is first sampled low until it rises, ``out_valid`` is 0.
 ``in_`` transfers are ignored while it is low, and every vector in flight is
 discarded. The phase bit, the context toggle and all valid flags
-clear. Channel-store and path-SRAM contents are kept but are never read
-before they are written again. A vector in the first cycle with
+clear. The channel store keeps its contents through a reset, so a vector after the
+reset uses the last matrix of its row, written before or after it. Path-SRAM
+rows are always written before they are read. A vector in the first cycle with
 ``core_rst_n`` high is accepted.
 
 5. Top level
