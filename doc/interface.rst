@@ -104,8 +104,9 @@ flight                                its tile's T0. A vector accepted on
                                       values. A vector whose result left on
                                       ``llr_`` before the write's data phase
                                       used the old ones. For the others the
-                                      order is free, and each uses one whole
-                                      configuration, old or new.
+                                      order is free, and each uses the
+                                      values that the registers held at one
+                                      moment between those two events.
 two writes to one register            the later write stands, and a transfer
                                       follows it
 a write during a transfer             the transfer completes, and another

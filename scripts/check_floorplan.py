@@ -282,8 +282,14 @@ def read_net(words, design, layers, keep_connections):
 # Geometry
 # ----------------------------------------------------------------------------
 
+# Boxes that only touch must not count, and sums of DEF coordinates carry
+# rounding of about 1e-13 um
+EDGE_TOLERANCE_UM = 1e-6
+
+
 def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return (a[0] < b[2] - EDGE_TOLERANCE_UM and b[0] < a[2] - EDGE_TOLERANCE_UM
+            and a[1] < b[3] - EDGE_TOLERANCE_UM and b[1] < a[3] - EDGE_TOLERANCE_UM)
 
 
 def clip(a, b):

@@ -41,3 +41,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Scan, reset and clock ports, held to the tightest stream budget
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
