@@ -10,7 +10,7 @@ Rubicon-SD detector: integration
 1. Placement in the SoC
 =======================
 
-The detector is a 7:1 strip of about 1,015 x 145 um. It sits between the
+The detector is a 7:1 strip of about 1,223 x 171 um. It sits between the
 channel estimation and QR block to the north and the LDPC decoder to the
 south. The SoC has two detectors, one per 160 MHz radio, and each is a
 separate instance with its own clocks, resets and register file.

@@ -498,10 +498,25 @@ the core. Traffic in the core domain goes on without a stop.
 6.1 Tile
 --------
 
-At 53% utilisation the tile core is about 14,000 um2 for about 4,800 um2 of
-routed cells and taps and 2,413 um2 of macros. The outline is about 118 x 119
-um and is fixed at RTL freeze from the routed cell area of the first full
-pass. The data flow from north to south. The ``in_`` pins are centred on the
+The plan sized the tile at about 27,000 cells. The first synthesis gave
+47,247 cells at ROWS = 16 and 42,579 at ROWS = 12, so ROWS is 12, the nearest
+to the plan, and the size is corrected to about 45,000 cells and 11,800
+flops. The following table derives the outline from it.
+
+==============================  ===========  =================================
+Figure                          Value        Source
+==============================  ===========  =================================
+placed standard-cell area       7,436 um2    first placement at ROWS = 12
+routed cell and tap area        8,200 um2    placed area plus about 10%
+macro area                      2,413 um2    three of each SRAM macro
+core area at 53%                about        (8,200 + 2,413) / 0.53
+                                20,000 um2
+core outline                    139.6 x      square, on the row and track
+                                139.6 um     grid
+==============================  ===========  =================================
+
+The outline is fixed at RTL freeze from the routed cell area of the first
+full pass. The data flow from north to south. The ``in_`` pins are centred on the
 north edge, the ``cfg_`` pins beside them, and the ``out_`` pins are centred
 on the south edge.
 ``scan_in`` is on the west edge and ``scan_out`` on the east edge, so the
@@ -513,7 +528,7 @@ with M1 and M2 rails and vertical M5 straps as the power pins.
 6.2 Top
 -------
 
-The top is a 7:1 strip of about 1,015 x 145 um with the eight tiles in one
+The top is a 7:1 strip of about 1,223 x 171 um with the eight tiles in one
 row in R0 and channels of 8 um (10 um at most). The north band holds the
 dealer and the broadcast bus, the south band the collection bus and the
 merge. The tone-stream pins are centred on the north edge and the LLR pins on
@@ -584,8 +599,25 @@ register. The ``cfg_`` ports are timed like ``in_``.
 ===============
 
 A bit-exact model of the tile, cycle by cycle within a vector, comes before
-the RTL. It also runs a floating-point max-log reference on random channels
-and reports how far their LLRs agree (DR-02). The tile and top testbenches
+the RTL. A floating-point max-log reference on Rayleigh channels shows how
+far its LLRs agree (DR-02). The following table gives a run of
+``tests/model/reference.py`` at ROWS = 16 over 100 vectors per SNR. The sign
+column counts the 24 LLRs whose sign equals the reference's, and the last
+column the vectors whose maximum-likelihood solution is in the list.
+
+======  ===========  ===============  =================  ===========
+SNR dB  Signs agree  Bit errors, ref  Bit errors, model  ML in list
+======  ===========  ===============  =================  ===========
+10      91.4%        0.2500           0.2712             64%
+15      94.9%        0.1821           0.1867             80%
+20      97.4%        0.0983           0.1040             92%
+25      97.5%        0.0175           0.0267             92%
+30      99.5%        0.0000           0.0054             98%
+======  ===========  ===============  =================  ===========
+
+The model's error rate levels off at high SNR for two reasons. Only eight of
+the 64 children of a node are taken, so a weak r44 can leave the sent symbol
+of antenna 4 outside them, and rows dropped on overflow cut the search. The tile and top testbenches
 compare the RTL with the model's results, and each sustained workload prints
 ``FIGURE tile_interval_cycles``. The tile bench also prints ``FIGURE
 tile_latency_cycles``.
