@@ -45,7 +45,7 @@ ahb_readyout        out   1      hclk       HREADYOUT, always 1
 ahb_resp            out   1      hclk       HRESP, always 0 (OKAY)
 scan_en             in    1      both       scan shift enable
 scan_in             in    17     both       chains 0 to 15 core, 16 fabric
-scan_out            out   17     both       chain outputs
+scan_out            out   17     both       chain outputs, defined in shift
 ==================  ====  =====  =========  ===================================
 
 Both streams transfer a beat in each cycle in which valid and ready are both
@@ -144,7 +144,7 @@ out_llr         out   120    24 LLRs
 out_drops       out   8      rows dropped in this vector, saturated
 scan_en         in    1      scan shift enable
 scan_in         in    16     chain inputs, west edge
-scan_out        out   16     chain outputs, east edge
+scan_out        out   16     chain outputs, east edge, shift only
 ==============  ====  =====  ========================================
 
 Every ``out_`` bit is 0 when ``out_valid`` is 0. ``out_valid`` rises 127

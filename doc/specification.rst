@@ -558,9 +558,11 @@ at SS. The top delays its own sinks by the tile's insertion delay, read from
 the tile's timing view at each corner, so that skew across the hierarchy
 stays within 100 ps (DR-11).
 
-Every flop has a synchronous reset, since ASAP7 scan flops have no reset pin,
-and every flop is on a scan chain except the first stage of each
-synchroniser. The top has 16 chains in the core domain, each passing through
+No flop has an asynchronous reset, since ASAP7 scan flops have no reset pin.
+Control flops have a synchronous reset, and data registers that are always
+written before they are read have none. Every flop is on a scan chain except
+the first stage of each synchroniser. The scan outputs are defined only in
+``shift`` mode, since a chain may end on a data register. The top has 16 chains in the core domain, each passing through
 the eight tiles in order, and one chain in the fabric domain. A tile has 16
 chains. Clock gates are ICG cells behind a wrapper, with the test enable on
 ``scan_en``.
