@@ -54,6 +54,7 @@
       "+test=gaps",
       "+test=config",
       "+test=config +seed=2",
+      "+test=weak",
       "+test=matrix",
       "+test=matrix +seed=2",
       "+test=reset",

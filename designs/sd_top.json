@@ -79,6 +79,7 @@
       "+test=backpressure",
       "+test=config",
       "+test=matrix",
+      "+test=weak",
       "+test=minimum",
       "+test=core_reset",
       "+test=hreset",

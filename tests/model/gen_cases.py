@@ -16,6 +16,7 @@ UNITS = 256
 SYMBOL_ENERGY = 42
 ANTENNAS = 4
 SNR_MIX = (6, 10, 14, 18, 22, 26, 30)
+WEAK_GAIN = 1.0 / 32
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
 GENERATOR = "tests/model/gen_cases.py"
 
@@ -74,10 +75,10 @@ def noise_variance(snr):
     return ANTENNAS * SYMBOL_ENERGY / 10.0 ** (snr / 10.0)
 
 
-def transmit(rng, r, symbols, snr):
-    """Float received vector y = R s + n."""
+def transmit(rng, r, symbols, snr, gain=1.0):
+    """Float received vector y = R s + n, the noise scaled with the channel gain."""
     points = [complex(model.point(a), model.point(b)) for a, b in symbols]
-    variance = noise_variance(snr)
+    variance = noise_variance(snr) * gain * gain
     return [sum(r[i][j] * points[j] for j in range(i, ANTENNAS)) + gaussian(rng, variance)
             for i in range(ANTENNAS)]
 
@@ -99,6 +100,7 @@ class Case:
         self.rng = random.Random(seed)
         self.ops = []
         self.channels = {}
+        self.gains = {}
 
     def new_matrix(self, tone, channel=None):
         self.channels[tone] = channel or random_channel(self.rng)
@@ -106,9 +108,15 @@ class Case:
         self.ops.append(model.encode_op(model.OP_MATRIX, tone,
                                         payload=model.pack_values(values, 12)))
 
+    def new_weak_matrix(self, tone, gain):
+        """A channel scaled down by the gain, so that metrics are small and close."""
+        self.gains[tone] = gain
+        self.new_matrix(tone, [[gain * value for value in row] for row in random_channel(self.rng)])
+
     def draw_vector(self, tone, snr):
         symbols = random_symbols(self.rng)
-        return quantise_received(transmit(self.rng, self.channels[tone], symbols, snr))
+        return quantise_received(transmit(self.rng, self.channels[tone], symbols, snr,
+                                          self.gains.get(tone, 1.0)))
 
     def vector(self, tone, received, config=model.RESET_CONFIG):
         self.ops.append(model.encode_op(model.OP_VECTOR, tone, config,
@@ -225,6 +233,21 @@ def tile_matrix():
     return case
 
 
+def tile_weak():
+    case = Case("tile_weak", 104)
+    rows = 16
+    for row in range(rows):
+        case.new_weak_matrix(8 * row, WEAK_GAIN)
+
+    # large scales keep the LLRs of close metrics apart
+    scales = (255, 16, 128, 64)
+    for count in range(120):
+        tone = 8 * int(case.rng.random() * rows)
+        config = (47, model.RADIUS_MAX, scales[count % len(scales)])
+        case.vector(tone, case.draw_vector(tone, case.snr()), config)
+    return case
+
+
 def update_between(case, tone):
     """A vector, a new matrix of its tone, and a vector that must use it.
 
@@ -277,7 +300,9 @@ def top_config():
     changes = {
         80: (24, model.RADIUS_MAX, 40),
         160: (16, 4000, 255),
+        200: (40, 4000, 255),
         240: (60, 30000, 8),
+        280: (60, 2000, 8),
         320: (10, 1, 16),
     }
     tones_in_order(case, 200, 2, changes)
@@ -300,7 +325,18 @@ def top_matrix():
     return case
 
 
-CASES = (tile_workload, tile_config, tile_matrix, top_workload, top_config, top_matrix)
+def top_weak():
+    case = Case("top_weak", 204)
+    tones = 256
+    for tone in range(tones):
+        case.new_weak_matrix(tone, WEAK_GAIN)
+    for tone in range(tones):
+        case.vector(tone, case.draw_vector(tone, case.snr()))
+    return case
+
+
+CASES = (tile_workload, tile_config, tile_matrix, tile_weak, top_workload, top_config, top_matrix,
+         top_weak)
 
 
 def main():
