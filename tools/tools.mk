@@ -95,3 +95,15 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 	@poppy --version
 	@openroad -version
+
+# ----------------------------------------------------------------------------
+# GDS: KLayout's Python merges the routed DEF with the cells' layouts
+# ----------------------------------------------------------------------------
+
+GDS_CMD = $(or $(PYTHON_EXE),python3)
+
+# ----------------------------------------------------------------------------
+# Simulation: poppy in four states, for the scan shift and reset checks
+# ----------------------------------------------------------------------------
+
+SIM_CMD = poppy sim
