@@ -17,9 +17,9 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all synth floorplan place views ci-flow equiv pictures figures clean FORCE \
-        ci cases cases-check test-checks \
+        ci cases cases-check test-checks cts route final handoff signoff route-pictures \
         $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-checks \
-          $(level)-floorplan-check $(level)-cell-check)
+          $(level)-floorplan-check $(level)-cell-check $(level)-cts $(level)-route $(level)-final)
 
 all: place
 
@@ -33,8 +33,13 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 # SS Liberty of the three thresholds, kit cells first since they set the units
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                 $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                 $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*)))
 KIT_LEFS  := $(LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
 SRAM_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_32x46.lef
 
@@ -65,6 +70,17 @@ sd_top_LEFS      := $(KIT_LEFS) $(TILE_VIEWS)/sd_tile.lef
 sd_top_BLACKBOX  := sd_tile
 sd_top_HALO      := 4.05 1.08
 
+# The tree and routing repair at the slow and fast corners
+sd_tile_CORNER_LIBS := $(SLOW_LIBS) $(FAST_LIBS) $(SRAM_LIBS)
+sd_top_CORNER_LIBS  := $(SLOW_LIBS) $(FAST_LIBS) $(TILE_VIEWS)/sd_tile_slow.lib $(TILE_VIEWS)/sd_tile_fast.lib
+
+# Layouts merged into the GDS: the kit's cells, and at the top the routed
+# tile. The SRAM macros have no layout.
+sd_tile_GDS := $(KIT_GDS)
+sd_top_GDS  := $(KIT_GDS) $(BUILD)/sd_tile/6_final.gds
+sd_tile_GDS_LEFS := $(sd_tile_LEFS)
+sd_top_GDS_LEFS  := $(KIT_LEFS) $(TILE_VIEWS)/sd_tile.lef
+
 FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl
 
 # ----------------------------------------------------------------------------
@@ -94,10 +110,19 @@ $(BUILD)/$(1)/stamps/place.md5: $(BUILD)/$(1)/2_pdn.odb $($(1)_LIBS) constraints
     flow/$(1)/eco.tcl
 $(BUILD)/$(1)/stamps/checks.md5: $(BUILD)/$(1)/3_place.odb $($(1)_LIBS) constraints/$(1).sdc \
     $(CELL_LIST) $(FLOW_COMMON) flow/common/checks.tcl
+$(BUILD)/$(1)/stamps/cts.md5: $(BUILD)/$(1)/3_place.odb $($(1)_CORNER_LIBS) constraints/$(1).sdc \
+    $(CELL_LIST) $(FLOW_COMMON) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+    flow/$(1)/cts.tcl
+$(BUILD)/$(1)/stamps/route.md5: $(BUILD)/$(1)/4_cts.odb $($(1)_CORNER_LIBS) constraints/$(1).sdc \
+    $(CELL_LIST) $(FLOW_COMMON) flow/common/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+$(BUILD)/$(1)/stamps/final.md5: $(BUILD)/$(1)/5_2_route.odb $($(1)_CORNER_LIBS) constraints/$(1).sdc \
+    $(CELL_LIST) $(FLOW_COMMON) flow/common/final.tcl flow/$(1)/setup.tcl
+$(BUILD)/$(1)/stamps/gds.md5: $(BUILD)/$(1)/6_final.def $($(1)_GDS) $($(1)_GDS_LEFS) flow/common/gds.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call step_inputs,$(level))))
 
-$(BUILD)/sd_tile/stamps/views.md5: $(BUILD)/sd_tile/3_place.odb $(sd_tile_LIBS) constraints/sd_tile.sdc \
+$(BUILD)/sd_tile/stamps/views.md5: $(BUILD)/sd_tile/6_final.odb $(BUILD)/sd_tile/6_final_slow.spef \
+    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(SRAM_LIBS) constraints/sd_tile.sdc \
     $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
 $(BUILD)/sd_tile/stamps/equiv.md5: $(BUILD)/sd_tile/1_synth.v $(sd_tile_RTL) $(sd_tile_LIBS) tools/tools.mk
 
@@ -151,7 +176,30 @@ $(BUILD)/%/checks.ok: $(BUILD)/%/stamps/checks.md5
 	$(call layout_step,$*,checks,checks_shift,SDC_MODE=shift)
 	@touch $@
 
-# Abstract and timing views of the placed tile, one corner a run
+# Clock tree, then timing repair at the slow and fast corners
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts.md5
+	$(call layout_step,$*,cts,cts,CORNERS="slow fast")
+
+# Global and detailed routing
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route.md5
+	$(call layout_step,$*,route,route,CORNERS="slow fast")
+
+# Fill, extraction, parasitics of each corner and the final netlist
+$(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.md5
+	$(call layout_step,$*,final,final,CORNERS="slow fast")
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_slow.spef: $(BUILD)/%/6_final.odb
+	@test -s $@
+
+# Routed layout merged with the cells' and blocks' layouts
+$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds.md5
+	@echo "gds $*"
+	@DEF_FILE=$(BUILD)/$*/6_final.def GDS_FILE=$@ DESIGN=$* LEFS="$($*_GDS_LEFS)" \
+	    GDS_FILES="$($*_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
+	    $(GDS_CMD) flow/common/gds.py > $(BUILD)/$*/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/gds.log; rm -f $@; false; }
+
+# Abstract and timing views of the routed tile, one corner a run
 $(TILE_VIEWS)/sd_tile_%.lib: $(BUILD)/sd_tile/stamps/views.md5
 	$(call layout_step,sd_tile,views,views_$*,CORNER=$* SDC_VIEWS=1)
 
@@ -173,11 +221,18 @@ $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_pdn.odb
 $(foreach level,$(LEVELS),$(eval $(level)-place:     $(BUILD)/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-checks:    $(BUILD)/$(level)/checks.ok))
 
+$(foreach level,$(LEVELS),$(eval $(level)-cts:       $(BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route:     $(BUILD)/$(level)/5_2_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final:     $(BUILD)/$(level)/6_final.gds))
+
 synth:     $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place:     $(foreach level,$(LEVELS),$(level)-place)
 views:     $(foreach corner,slow typical fast,$(TILE_VIEWS)/sd_tile_$(corner).lib) $(TILE_VIEWS)/sd_tile.lef
 equiv:     $(BUILD)/sd_tile/equiv/result.txt
+cts:       $(foreach level,$(LEVELS),$(level)-cts)
+route:     $(foreach level,$(LEVELS),$(level)-route)
+final:     $(foreach level,$(LEVELS),$(level)-final)
 
 # Tile from synthesis through placement and its checks, then equivalence
 ci-flow: $(BUILD)/sd_tile/checks.ok $(BUILD)/sd_tile/equiv/result.txt
@@ -193,8 +248,95 @@ runs/%_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	    $(VIEWER_CMD) flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/logs/picture.log; false; }
 
+# Routed layouts, and a small one of the top for the README
+route-pictures: runs/sd_tile_route.png runs/sd_top_route.png runs/sd_top_small.png
+
+runs/%_route.png: $(BUILD)/%/6_final.def flow/common/picture.tcl
+	@echo "picture $* routed"
+	@LEVEL=$* DEF_FILE=$(BUILD)/$*/6_final.def IMAGE=$@ LEFS="$($*_LEFS)" \
+	    $(VIEWER_CMD) flow/common/picture.tcl > $(BUILD)/$*/logs/picture_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/picture_route.log; false; }
+
+runs/sd_top_small.png: $(BUILD)/sd_top/6_final.def flow/common/picture.tcl
+	@echo "picture sd_top small"
+	@LEVEL=sd_top DEF_FILE=$(BUILD)/sd_top/6_final.def IMAGE=$@ LEFS="$(sd_top_LEFS)" RESOLUTION=1.02 \
+	    $(VIEWER_CMD) flow/common/picture.tcl > $(BUILD)/sd_top/logs/picture_small.log 2>&1 \
+	    || { tail -20 $(BUILD)/sd_top/logs/picture_small.log; false; }
+
 figures:
 	@for level in $(LEVELS); do echo "== $$level"; cat $(BUILD)/$$level/reports/3_place_figures.txt; done
+
+# ----------------------------------------------------------------------------
+# Handoff and sign-off
+# ----------------------------------------------------------------------------
+# The handoff folder holds each level's GDS, abstract, timing views, netlist,
+# parasitics and constraints. Its SDC files read the committed constraints
+# with the tree built, so that the port budgets count from the mean arrival.
+
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+
+$(BUILD)/sd_top/stamps/views.md5: $(BUILD)/sd_top/6_final.odb $(BUILD)/sd_top/6_final_slow.spef \
+    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(foreach corner,$(CORNERS),$(TILE_VIEWS)/sd_tile_$(corner).lib) \
+    constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
+
+$(BUILD)/sd_top/views/sd_top_%.lib: $(BUILD)/sd_top/stamps/views.md5
+	$(call layout_step,sd_top,views,views_$*,CORNER=$* SDC_VIEWS=1)
+
+$(BUILD)/sd_top/views/sd_top.lef: $(BUILD)/sd_top/views/sd_top_slow.lib
+
+define handoff_level
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1).lef
+	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1).v
+	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).lib;)
+	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)_$(corner).spef;)
+	@{ echo "# $(1).sdc: written by the Makefile's handoff step from constraints/$(1).sdc"; \
+	   echo "set ::clock_tree_built 1"; cat constraints/$(1).sdc; } > $(HANDOFF)/$(1).sdc
+endef
+
+handoff: $(BUILD)/sd_tile/6_final.gds $(BUILD)/sd_top/6_final.gds views \
+    $(foreach corner,$(CORNERS),$(BUILD)/sd_top/views/sd_top_$(corner).lib) $(BUILD)/sd_top/views/sd_top.lef
+	$(call handoff_level,sd_tile)
+	$(call handoff_level,sd_top)
+	@ls -l $(HANDOFF)
+
+# Flat timing of the routed top with its eight routed tiles at one corner
+define flat_timing
+CORNER=$(1) TOP_NETLIST=$(HANDOFF)/sd_top.v TILE_NETLIST=$(HANDOFF)/sd_tile.v \
+    TOP_SPEF=$(HANDOFF)/sd_top_$(2).spef TILE_SPEF=$(HANDOFF)/sd_tile_$(2).spef \
+    TOP_SDC=$(HANDOFF)/sd_top.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+    sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+    > $(BUILD)/signoff/flat_timing_$(1).log 2>&1
+endef
+
+NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,1_synth 2_floorplan 2_pdn 3_place 4_cts \
+               5_1_grt 5_2_route 6_final,$(BUILD)/$(level)/$(stage).v))
+
+# Each check of the sign-off runs even when one before it failed; the target
+# fails at the end if any did
+define signoff_step
+	@echo "== $(1)"; if $(2); then echo "PASS $(1)"; else echo "FAIL $(1)"; \
+	    echo "$(1)" >> $(BUILD)/signoff/failed.txt; fi
+endef
+
+# Every level from a clean build to GDS, then both sign-offs one at a time
+# and the project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) handoff
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed.txt
+	$(call signoff_step,sign-off sd_tile,signoff run signoff/sd_tile.toml --out $(BUILD)/signoff/sd_tile)
+	$(call signoff_step,sign-off sd_top,signoff run signoff/sd_top.toml --out $(BUILD)/signoff/sd_top)
+	$(call signoff_step,flat timing SS,$(call flat_timing,SS,slow))
+	$(call signoff_step,flat timing FF,$(call flat_timing,FF,fast))
+	$(call signoff_step,floorplan checks,$(MAKE) --no-print-directory sd_tile-floorplan-check sd_top-floorplan-check)
+	$(call signoff_step,banned cells,python3 scripts/banned_cells.py $(NETLISTS))
+	$(call signoff_step,SLVT share sd_tile,python3 scripts/slvt_share.py $(BUILD)/sd_tile/6_final.v --limit 25)
+	$(call signoff_step,SLVT share sd_top,python3 scripts/slvt_share.py $(BUILD)/sd_top/6_final.v --limit 25)
+	@if [ -s $(BUILD)/signoff/failed.txt ]; then echo "failed:"; cat $(BUILD)/signoff/failed.txt; false; fi
+	@echo "signoff: every step passed"
 
 # ----------------------------------------------------------------------------
 # Test cases, own checks and continuous integration
@@ -241,3 +383,37 @@ ci:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cells
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset checks in simulation
+# ----------------------------------------------------------------------------
+# scan-shift writes each level's gate netlist from the DEF of stage
+# SCAN_SHIFT_STAGE (3_place or 6_final) and shifts a pattern through every
+# chain. xprop checks that the control outputs are known after reset in the
+# RTL, and xprop-netlist in the synthesized netlists.
+
+SCAN_SHIFT_STAGE ?= 3_place
+
+.PHONY: scan-shift scan-shift-tile xprop xprop-netlist test-sim-checks
+
+scan-shift-tile:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py --level tile \
+	    --def $(BUILD)/sd_tile/$(SCAN_SHIFT_STAGE).def --out $(BUILD)/dft/scan_sd_tile
+
+scan-shift: scan-shift-tile
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py --level top \
+	    --def $(BUILD)/sd_top/$(SCAN_SHIFT_STAGE).def --tile-def $(BUILD)/sd_tile/$(SCAN_SHIFT_STAGE).def \
+	    --tile-lef $(TILE_VIEWS)/sd_tile.lef --out $(BUILD)/dft/scan_sd_top
+
+xprop:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level tile --out $(BUILD)/dft/xprop_sd_tile
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level top --out $(BUILD)/dft/xprop_sd_top
+
+xprop-netlist:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level tile --netlist $(BUILD)/sd_tile/1_synth.v \
+	    --out $(BUILD)/dft/xprop_sd_tile_netlist
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level top --netlist $(BUILD)/sd_top/1_synth.v \
+	    --tile-netlist $(BUILD)/sd_tile/1_synth.v --out $(BUILD)/dft/xprop_sd_top_netlist
+
+test-sim-checks:
+	SIM_CMD="$(SIM_CMD)" bash scripts/test_sim_checks.sh

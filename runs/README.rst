@@ -11,11 +11,15 @@ Rubicon-SD detector: layout runs
 =======
 
 Each run that decided something has a record in this folder. The figures
-come from ``build/LEVEL/reports/3_place_figures.txt`` and the step logs.
-Slack is setup slack at SS (0.63 V, 100 C) with an ideal clock, 5% derates
-and 28 ps of uncertainty, at 943 ps. Hold is read before any hold repair.
-Utilisation counts cells, taps and macros over the core. No run has been
-routed yet, so there is no DRC count.
+come from ``build/LEVEL/reports/STAGE_figures.txt`` and the step logs.
+Slack is setup slack at SS (0.63 V, 100 C) with 5% derates and 28 ps of
+uncertainty, at 943 ps, in the flow mode of the constraints. At placement the
+clock is ideal and hold is read before any hold repair. From the clock tree
+on, clocks are propagated, hold is the worse of SS and FF after repair, and
+the last stage reads the extracted parasitics. Overflow is the share of
+gcell edges over capacity at placement, and at global routing the tracks
+over the router's adjusted capacity. DRC counts the detailed router's
+violations. Utilisation counts cells, taps and macros over the core.
 
 The following table gives the runs.
 
@@ -25,7 +29,23 @@ Run                            Level    Stage      WNS ps   TNS ps      Hold ps 
 ``tile_first_pass``            sd_tile  placement  +54.5    0           -8.3     0.0998    n/a    7,435.7   50.9
 ``top_scan_enable``, before    sd_top   placement  -2387.0  -5,564,570  +1.8     not kept  n/a    3,258.6   80.2
 ``top_scan_enable``, after     sd_top   placement  +111.3   0           -4.2     0.0982    n/a    2,809.0   79.5
+``tile_routing``, before       sd_tile  routing    n/a      n/a         n/a      0         no     n/a       n/a
+``tile_routing``, after        sd_tile  extracted  +28.5    0           +6.2     0         0      7,721.0   52.3
+``tile_clock_tree``, before    sd_tile  extracted  +28.5    0           +6.2     0         0      7,721.0   52.3
+``tile_clock_tree``, after     sd_tile  extracted  +36.7    0           +12.4    0         0      7,880.0   53.1
+``top_tile_grid``, before      sd_top   routing    n/a      n/a         n/a      519       no     n/a       n/a
+``top_tile_grid``, after       sd_top   extracted  +54.9    0           +9.4     1,328     0      3,931.2   80.0
+``top_clock_tree``, before     sd_top   extracted  -26.3    -26.3       +7.5     658       0      3,909.1   80.0
+``top_clock_tree``, after      sd_top   extracted  +11.1    0           +4.3     341       0      4,015.0   80.0
 =============================  =======  =========  =======  ==========  =======  ========  =====  ========  ======
+
+In ``tile_routing``, before, detailed routing found no way into 851 macro
+pins and did not start. In ``top_tile_grid``, before, it found none into 264
+tile pins. The ``top_clock_tree`` rows are the last two runs: the same tree as
+``top_tile_grid``, after, with the tile's port and SRAM clock buffers, the
+SRAMs on ungated leaves and the scan outputs timed at their functional
+budget. Before, the SRAM clock buffers hung on the leaf nets; after, on the
+nets that feed them.
 
 The following records give the causes and fixes.
 
@@ -36,9 +56,18 @@ The following records give the causes and fixes.
 - ``tile_equivalence.rst``: unknown values of the RTL in the equivalence
   check.
 - ``ci_flow_checks.rst``: faults planted to see the flow's checks fail.
+- ``tile_routing.rst``: macro and edge pins that the router could not
+  reach, and the tile's straps at the edge.
+- ``tile_clock_tree.rst``: the tile's tree, its SRAM clocks, hold margin and
+  port buffers.
+- ``top_tile_grid.rst``: the tiles on the top's track grid, and the top's
+  global-routing overflow.
+- ``top_clock_tree.rst``: the trunk and tree of the top, skew across the
+  hierarchy, and the constraints that the built tree exposed.
 
 The placed layouts are ``sd_tile_place.png`` and ``sd_top_place.png``
-(``make pictures``).
+(``make pictures``), the routed ones ``sd_tile_route.png``,
+``sd_top_route.png`` and ``sd_top_small.png`` (``make route-pictures``).
 
 2. Early sign-off
 =================
@@ -79,3 +108,89 @@ section 8 and the top's looser than the locked ones:
     output_ns = [0.0, 0.377]
     driver    = "BUFx2_ASAP7_75t_R"
     load_ff   = 5
+
+3. Routed sign-off
+==================
+
+``signoff run signoff/NAME.toml --only slack,electrical,clocks`` was run on
+the routed tile, with its timing, electrical and clock checks at SS, TT and
+FF in modes ``func`` and ``shift``. All three pass, and the run ends
+SIGNOFF PARTIAL, the best verdict of a partial run:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 447 s
+    PASS  slack        36 of 36 items passed, 448 s
+    PASS  clocks       10 of 10 items passed, 865 s
+    figures: period_ns=0.943 setup_slack_ns=0.036099 hold_slack_ns=0.00966
+
+The following table gives the tile's sign-off figures.
+
+==============================  =========
+Figure                          Value
+==============================  =========
+setup slack, SS / TT / FF       +36.1 / +196.3 / +261.1 ps
+hold slack, SS / TT / FF        +23.3 / +16.8 / +9.7 ps
+clock latency, SS (mean)        220 ps
+clock skew                      13.6 ps
+port register skew              6.1 ps (limit 47.2)
+clock slew at TT                31.7 ps (limit 60)
+==============================  =========
+
+On the last routed top, the same run passes its electrical checks and
+misses setup at SS by 0.1 ps at one end, from the east bus stage into tile 7:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1465 s
+    FAIL  slack        35 of 36 items passed, 1466 s
+          fail setup/func/SS: -0.000124 ns (at least 0), u_broadcast_bus.east_item[51]$_DFF_P_/QN
+          to u_tile7/in_data[51]; 1 of 11748 endpoints miss, by 0.000124 ns in all
+    PASS  clocks       16 of 16 items passed, 1900 s
+    figures: period_ns=0.943 setup_slack_ns=-0.000124 hold_slack_ns=0.00636
+
+In the run before the last (the tile before its SRAM clocks moved to
+ungated leaves), the top passed its electrical and clock checks and missed
+setup at SS by 27.5 ps at three ends, from the east bus stages into tile 7:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1458 s
+    FAIL  slack        35 of 36 items passed, 1459 s
+          fail setup/func/SS: -0.027537 ns (at least 0), u_broadcast_bus.east_item[11]$_DFF_P_/QN
+          to u_tile7/in_data[11]; 3 of 11748 endpoints miss, by 0.03082 ns in all
+    PASS  clocks       16 of 16 items passed, 1852 s
+    figures: period_ns=0.943 setup_slack_ns=-0.027537 hold_slack_ns=0.006868
+
+The following table gives the top's sign-off figures from that run.
+
+==============================  =========
+Figure                          Value
+==============================  =========
+setup slack, SS / TT / FF       -27.5 / +151.9 / +225.5 ps
+hold slack, SS / TT / FF        +33.2 / +19.6 / +6.9 ps
+clock latency, SS (mean)        666 ps (``hclk`` 140 ps)
+clock skew                      29.0 ps
+port register skew              11.2 ps (limit 47.2)
+clock slew at TT                33.9 ps (limit 60)
+==============================  =========
+
+Flat timing of the last top with its eight tiles (the project's script, both
+netlists and both sets of extracted parasitics) gives the following. At FF
+the script found two SIMPLE RVT Liberty files in the kit and stopped; it was
+run on a copy of the library folder without the older one
+(``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120``), which the layout flow does not
+load either.
+
+======================  ==========  ==========  ==============
+Figure                  SS          FF          Limit
+======================  ==========  ==========  ==============
+setup WNS               +11.3 ps    +231.5 ps   0
+hold WNS                +22.2 ps    +4.3 ps     0
+core_clk skew           60.4 ps     60.3 ps     100 ps (DR-11)
+unannotated drivers     176         176         0
+======================  ==========  ==========  ==============
+
+The 176 drivers without parasitics are SRAM outputs that the tile leaves
+unread (section 3 of the clock tree record of the top).
+

@@ -42,6 +42,9 @@ step own-checks        bash scripts/test_checks.sh
 step signoff-tile-rtl  signoff run signoff/sd_tile.toml --only lock,design,bench,mutants -j "$JOBS" --out "$OUT/signoff_tile"
 step signoff-top-rtl   signoff run signoff/sd_top.toml --only lock,design,bench,mutants -j "$JOBS" --out "$OUT/signoff_top"
 
+# Control outputs known after reset, four-state RTL simulation
+step reset-unknowns    make --no-print-directory xprop
+
 # Tile through global placement, its checks and equivalence
 step tile-flow         make --no-print-directory ci-flow
 step tile-floorplan    make --no-print-directory sd_tile-floorplan-check
