@@ -120,7 +120,8 @@ The following table gives the findings.
      - high
      - The top delays its own sinks by the tile's insertion delay from the
        tile's timing view at each corner. Skew and hold are checked flat.
-     - flat timing and skew script on the routed levels (not yet run)
+     - ``scripts/flat_timing.tcl`` on the routed levels (``make signoff``):
+       60.4 ps of skew at SS and 60.3 ps at FF
    * - DR-12
      - Stages 5 and 6 need 17 and 18 to 21 LVT levels against about 16.5.
      - medium
@@ -141,5 +142,5 @@ The following table gives the findings.
      - medium
      - The outline is set at RTL freeze from the routed cell area of the
        first full pass. ROWS is set from the first cell count.
-     - first-synthesis cell count in ``runs/``; utilisation check on the
-       routed tile (not yet run)
+     - first-synthesis cell count in ``runs/tile_first_pass.rst``; the
+       routed tile is at 53.1% (``runs/README.rst``)

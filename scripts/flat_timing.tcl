@@ -49,12 +49,14 @@ foreach file [list $top_netlist $tile_netlist $top_spef $tile_spef $top_sdc] {
 set libraries {}
 foreach family {AO INVBUF OA SIMPLE SEQ} {
   foreach flavour {LVT RVT SLVT} {
-    set found [glob -nocomplain [file join $platform lib NLDM \
-      asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*.lib*]]
-    if {[llength $found] != 1} {
-      stop "expected one $family $flavour Liberty file at $corner in $platform, found [llength $found]"
+    set found [lsort [glob -nocomplain [file join $platform lib NLDM \
+      asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*.lib*]]]
+    if {[llength $found] == 0} {
+      stop "no $family $flavour Liberty file at $corner in $platform"
     }
-    lappend libraries [lindex $found 0]
+    # The kit ships a second SIMPLE RVT FF file with a later date: the latest
+    # of each family stands, as the names end in the date
+    lappend libraries [lindex $found end]
   }
 }
 
