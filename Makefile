@@ -184,6 +184,18 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts.md5
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route.md5
 	$(call layout_step,$*,route,route,CORNERS="slow fast")
 
+# At the top the routing step ends with a timing ECO on the extracted routed
+# database, which takes the place of the routed one for the final step
+$(BUILD)/sd_top/stamps/route.md5: flow/sd_top/eco.tcl
+
+$(BUILD)/sd_top/5_2_route.odb: $(BUILD)/sd_top/stamps/route.md5
+	$(call layout_step,sd_top,route,route,CORNERS="slow fast")
+	@echo "layout sd_top eco"
+	@LEVEL=sd_top BUILD_DIR=$(BUILD)/sd_top CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_top_HALO)" \
+	    TILE_VIEWS=$(TILE_VIEWS) CORNERS="slow fast" ECO_STAGE=routed $(LAYOUT_CMD) flow/sd_top/eco.tcl \
+	    > $(BUILD)/sd_top/logs/eco.log 2>&1 || { tail -20 $(BUILD)/sd_top/logs/eco.log; false; }
+	$(call log_check,$(BUILD)/sd_top/logs/eco.log,$(LAYOUT_LOG_FAIL))
+
 # Fill, extraction, parasitics of each corner and the final netlist
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.md5
 	$(call layout_step,$*,final,final,CORNERS="slow fast")

@@ -37,6 +37,8 @@ Run                            Level    Stage      WNS ps   TNS ps      Hold ps 
 ``top_tile_grid``, after       sd_top   extracted  +54.9    0           +9.4     1,328     0      3,931.2   80.0
 ``top_clock_tree``, before     sd_top   extracted  -26.3    -26.3       +7.5     658       0      3,909.1   80.0
 ``top_clock_tree``, after      sd_top   extracted  +11.1    0           +4.3     341       0      4,015.0   80.0
+``top_eco``, before            sd_top   extracted  +11.1    0           +4.3     341       0      4,015.0   80.0
+``top_eco``, after             sd_top   extracted  +24.5    0           +13.3    n/a       0      4,070.8   80.0
 =============================  =======  =========  =======  ==========  =======  ========  =====  ========  ======
 
 In ``tile_routing``, before, detailed routing found no way into 851 macro
@@ -45,7 +47,9 @@ tile pins. The ``top_clock_tree`` rows are the last two runs: the same tree as
 ``top_tile_grid``, after, with the tile's port and SRAM clock buffers, the
 SRAMs on ungated leaves and the scan outputs timed at their functional
 budget. Before, the SRAM clock buffers hung on the leaf nets; after, on the
-nets that feed them.
+nets that feed them. The ``top_eco`` rows are the routed top of the last
+``top_clock_tree`` run before and after the timing ECO, whose incremental
+global route reports no overflow.
 
 The following records give the causes and fixes.
 
@@ -64,6 +68,8 @@ The following records give the causes and fixes.
   global-routing overflow.
 - ``top_clock_tree.rst``: the trunk and tree of the top, skew across the
   hierarchy, and the constraints that the built tree exposed.
+- ``top_eco.rst``: the timing ECO on the routed top and its sign-off
+  slack.
 
 The placed layouts are ``sd_tile_place.png`` and ``sd_top_place.png``
 (``make pictures``), the routed ones ``sd_tile_route.png``,
