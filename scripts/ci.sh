@@ -39,8 +39,8 @@ step cases-rebuilt     make --no-print-directory cases-check
 step own-checks        bash scripts/test_checks.sh
 
 # Testbenches and mutants on the RTL
-step signoff-tile-rtl  signoff run signoff/sd_tile.toml --only lock,design,bench,mutants -j "$JOBS" --out "$OUT/signoff_tile"
-step signoff-top-rtl   signoff run signoff/sd_top.toml --only lock,design,bench,mutants -j "$JOBS" --out "$OUT/signoff_top"
+step signoff-tile-rtl  signoff run signoff/sd_tile.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/signoff_tile"
+step signoff-top-rtl   signoff run signoff/sd_top.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out "$OUT/signoff_top"
 
 # Control outputs known after reset, four-state RTL simulation
 step reset-unknowns    make --no-print-directory xprop
