@@ -138,6 +138,38 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   stop "cannot read the parasitic annotation report"
 }
 
+# A driver whose net has no load, such as an SRAM output bit that no logic
+# reads, has no wire to extract; every other listed driver counts
+set unloaded 0
+set section ""
+foreach line $lines {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "unannotated" || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    stop "cannot find the unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr unloaded
+  }
+}
+puts "unannotated drivers without a load: $unloaded"
+set unannotated [expr {$unannotated - $unloaded}]
+
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
 
