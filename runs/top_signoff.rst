@@ -1,0 +1,80 @@
+..
+   ==========================================================================
+   top_signoff.rst: first whole sign-off run of the routed top
+   ==========================================================================
+
+=====================================
+Top: first whole sign-off
+=====================================
+
+1. Run
+======
+
+``signoff run signoff/sd_top.toml -j 8 --record`` on the routed top after its
+timing ECO (commit 26077d7), with the tile's passing run of
+``tile_signoff.rst`` as its hardened block. The following lines are from its
+output, as far as the run had reached when this record was written: drc,
+levels, goals and record had not reported yet.
+
+::
+
+    PASS  lock, size, equiv, design, rtl, bench, coverage, gatesim,
+          placement, grid, mutants, power, lvs, electrical, parasitics,
+          corners, slack, macros, exceptions, constrained, clocks, sdc,
+          routing
+    FAIL  structure    4 of 6 items passed, 90 s
+            fail constant_output: 10 constant outputs not listed under
+            [[allow]] what = "constant_output": ahb_readyout, ahb_resp,
+            llr_data[120], llr_data[121], llr_data[122] and 5 more
+            fail unread_input: 16 unread inputs not listed under [[allow]]
+            what = "unread_input": ahb_trans[0], ahb_wdata[17], ...
+    FAIL  crossings    1 of 2 items passed, 784 s
+            fail unlisted/func: 102 crossings with no [[crossing]] entry:
+            core_rst_n (asynchronous) to u_reset_control.u_reset_sync.
+            sync_stage1 (core_clk), ...
+    FAIL  ir           0 of 2 items passed, 3828 s
+            fail drop/VDD: 14.428 % (at most 1), 101 mV at u_tile5
+            (842.688, 83.84)
+            fail drop/VSS: 13.802 % (at most 1), 96.6 mV at u_tile6
+            (992.4, 83.828)
+            note: static, with ideal supplies: VDD over its 29 pin shapes on
+            M9; VSS over its 29 pin shapes on M9
+    PASS  mutants      2 of 2 items passed, 1269 s
+            note: survivors 19 and 104 (tb/pending)
+
+2. Causes and fixes
+===================
+
+Structure and crossings failed because the configuration listed neither the
+register file's fixed outputs and unused write-data bits nor the crossings of
+the two handshakes and the core reset. ``signoff/sd_top.toml`` now lists
+them with their reasons, and ``signoff run signoff/sd_top.toml --only
+crossings,structure`` then passed both (crossings 6 of 6, structure 7 of 7).
+
+The static IR drop is 14 times the top's share of 1.0%. The worst points lie
+inside tiles 5 and 6, which draw 64 mW each at the workload, about 0.5 W for
+the eight. The cause has not been analysed yet: the joins between the top's
+M6 straps and the tiles' M5 power pins, and the strap width and pitch over
+the tiles, are the first places to look. The item stands in
+``signoff/pending``.
+
+3. Figures
+==========
+
+The following table gives the main figures that the run reported.
+
+=============================  ===============  ===========================
+Figure                         Value            Limit or target
+=============================  ===============  ===========================
+setup slack, worst             +12.1 ps         0, timed with the tile's
+                                                Liberty views
+hold slack, worst              +13.0 ps at FF   0
+static IR drop                 14.4% VDD,       1.0% (top share of 3%)
+                               13.8% VSS
+=============================  ===============  ===========================
+
+Flat timing across the hierarchy after the ECO, by
+``scripts/flat_timing.tcl`` on the final netlists and parasitics of both
+levels, gives setup +24.6 ps at SS and +232.1 ps at FF, hold +32.7 ps at SS
+and +13.3 ps at FF, and a core clock skew of 60.5 ps at SS and 60.4 ps at FF
+against 100 ps.
