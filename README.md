@@ -10,47 +10,71 @@ tiles (`sd_tile`, six SRAM macros each, 48 in all) sit under the top level
 AHB-Lite register file. The design is built for ASAP7 with an approved cell
 list at 1.06 GHz (943 ps) at the SS corner.
 
-![Placed top level](runs/sd_top_place.png)
+![Routed top level](runs/sd_top_small.png)
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-results. Figures come from commit `COMMIT` (placement of both levels, the
-testbenches and the synthesis checks); the design is not signed off.
+results. The tile figures come from its whole sign-off run on commit 15c7010
+(`runs/tile_signoff.rst`), the top figures from the whole sign-off run of the
+routed top after its timing ECO on commit 26077d7 (`runs/top_signoff.rst`),
+and flat timing from `scripts/flat_timing.tcl` on the final netlists and
+parasitics of that commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, WNS >= 0 | tile +54.5 ps, top +111.3 ps | placement, ideal clock, 5% OCV, 28 ps uncertainty (`runs/tile_first_pass.rst`) |
-| Fabric clock | 2,500 ps | met at synthesis | `runs/README.rst` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +42.3 ps, hold +11.3 ps; top setup +12.1 ps, hold +13.0 ps | sign-off slack, every mode and corner |
+| Fabric clock | 2.5 ns | met, in the top's slack check | sign-off slack |
 | Vectors per tile | one per 56 cycles | 56 | `bench_tile_interval_cycles`, tile and top benches |
 | Throughput | 144 M vectors/s | 151.4 M vectors/s | 8 x 1,060 / 56 |
 | Tile latency | at most 128 cycles | 127, fixed | `bench_tile_latency_cycles` |
-| Tile utilisation | 53% | 50.9% placed | `make sd_tile-floorplan-check` |
+| Core clock skew across the hierarchy | 100 ps | 60.5 ps at SS, 60.4 ps at FF | `scripts/flat_timing.tcl` |
+| Flat timing across the hierarchy | 0 | setup +24.6 ps at SS, hold +13.3 ps at FF | `scripts/flat_timing.tcl` |
+| Tile utilisation | 53% | 53.1% routed | tile sign-off |
 | Channels between tiles | at most 10 um | 8.1 um | `make sd_top-floorplan-check` |
-| SLVT share per level | at most 25% | tile 7.2% synthesized, 1.0% placed; top 0% | `scripts/slvt_share.py` |
-| Banned instances | none | none in the synthesized netlists | `scripts/banned_cells.py` |
-| Core clock skew across the hierarchy | 100 ps | not measured yet | `scripts/flat_timing.tcl` |
-| Static IR drop | 3% per rail (tile 2.0%, top 1.0%) | not measured yet | sign-off |
-| Tile size | planned 27,000 cells | 44,971 cells at ROWS 12 | first synthesis, `doc/specification.rst` 6.1 |
+| SLVT share per level | at most 25% | tile 0.6%, top 0% | `scripts/slvt_share.py`, final netlists |
+| Banned instances | none | none in the 16 netlists from synthesis to route | `scripts/banned_cells.py` |
+| Static IR drop, tile | 2.0% | 1.88% | tile sign-off (typical SRAM views: estimate) |
+| Static IR drop, top | 1.0% | 14.4% VDD, 13.8% VSS: missed | top sign-off, `signoff/pending` |
+| Tile size | planned 27,000 cells | 44,965 synthesized at ROWS 12 | `doc/specification.rst` 6.1 |
 
 ## Status
+
+The tile is signed off: `signoff run signoff/sd_tile.toml` ended SIGNOFF
+PASS. The top level is not signed off. Its first whole run passed every
+timing, function, routing, LVS and power check, failed structure and
+crossings for want of configuration entries that are now listed (and pass
+alone), and missed the static IR drop by far; drc, levels and record had not
+reported when these figures were taken. The open items stand in
+`signoff/pending` and `runs/top_signoff.rst`.
+
+RTL freeze is declared at commit 15c7010: the routed runs call for no further
+RTL change. The routed tile has 7,942 um2 of standard cells and taps and
+2,413 um2 of macros in a core of 139.59 x 139.59 um (19,485 um2, die 20,093
+um2), which is 53.1% utilisation.
 
 Closed:
 
 - Specification, interface, design review table and integration notes in
   `doc/`.
-- Bit-exact model and its test cases; RTL of both levels at full size; both
-  testbenches pass on the RTL, with coverage and mutants within the
-  sign-off bars.
-- Both levels synthesized with the approved cell list and placed at 943 ps
-  with scan flops and stitched chains; the tile netlist is proved equal to
-  the RTL; early sign-off passes at both levels.
+- Bit-exact model and its cases; RTL of both levels at full size; both
+  testbenches pass on the RTL and on the netlists, with coverage and mutants
+  within the sign-off bars.
+- Both levels synthesized with the approved cell list, placed, clock-tree
+  built, routed and streamed to GDS at 943 ps, with scan chains stitched
+  and shifted in simulation.
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off of both levels.
-- Flat timing and skew across the hierarchy, IR drop and power.
-- The items listed in `signoff/pending` and `tb/pending`.
+- The top level's static IR drop (`signoff/pending`), and a whole sign-off
+  run of the top with the new configuration entries.
+- `make signoff`, which rebuilds both levels from a clean checkout and runs
+  both sign-offs and the own checks, has not been run end to end; each of
+  its steps was run on its own.
+- The top's timing ECO rewrites the routed database in place, and its file
+  is also read at placement, so a rebuild of the top reruns from placement;
+  the ECO should become a stage of its own.
+- Surviving mutants and one bench weakness are listed in `tb/pending`.
 
 ## Building and testing
 
@@ -64,14 +88,16 @@ The test command is:
     make ci
 
 It runs the model's self-test, a rebuild of the generated cases, the
-project's own checks on their bad inputs, the testbenches and mutants of both
-levels, the tile from synthesis through placement with its equivalence
-check, the floorplan, banned-cell and SLVT checks, and early sign-off on both
-levels. `.ci/run` calls it.
+project's own checks on their bad inputs, the testbenches with coverage and
+mutants at both levels, the reset-unknowns check, the tile from synthesis
+through placement with its equivalence check, scan shift, floorplan,
+banned-cell and SLVT checks, and early sign-off on both levels. `.ci/run`
+calls it.
 
-Other targets: `make place` (both levels through placement), `make views`
-(the placed tile's abstract and timing views), `make pictures`, `make cases`
-(regenerates `tests/cases/` from the model).
+Other targets: `make place`, `make route`, `make final` (both levels),
+`make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
+`build/handoff/`), `make signoff`, `make scan-shift`, `make xprop`,
+`make cases` (regenerates `tests/cases/` from the model).
 
 `build/` is not committed. It may be a link to a cache folder.
 
@@ -81,7 +107,7 @@ Other targets: `make place` (both levels through placement), `make views`
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | RTL of the tile, the top and the shared wrappers; macro models |
-| `tb/` | testbenches of both levels |
+| `tb/` | testbenches of both levels, scan shift and reset-unknowns benches |
 | `tests/` | bit-exact model, its generator and cases, inputs of the own checks |
 | `constraints/` | SDC of both levels |
 | `flow/` | layout scripts by level and stage |
@@ -89,4 +115,4 @@ Other targets: `make place` (both levels through placement), `make views`
 | `scripts/` | cell list, own checks, CI steps |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, recorded figures and layout pictures |
