@@ -29,7 +29,7 @@ commit 15c7010 (the SRAMs clocked from ungated branches,
             note: 15713 markers lie in 9 rules that stock blocks break too,
             and are not judged
     PASS  mutants      2 of 2 items passed, 1679 s
-            note: survivors 16, 94, 103, 105 (tb/pending gives the reasons)
+            note: survivors 16, 94, 103, 105 (signoff/pending gives the reasons)
     SIGNOFF PASS sd_tile: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 

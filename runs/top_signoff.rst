@@ -40,7 +40,7 @@ levels, goals and record had not reported yet.
             note: static, with ideal supplies: VDD over its 29 pin shapes on
             M9; VSS over its 29 pin shapes on M9
     PASS  mutants      2 of 2 items passed, 1269 s
-            note: survivors 19 and 104 (tb/pending)
+            note: survivors 19 and 104 (signoff/pending)
 
 2. Causes and fixes
 ===================

@@ -74,7 +74,7 @@ Open:
 - The top's timing ECO rewrites the routed database in place, and its file
   is also read at placement, so a rebuild of the top reruns from placement;
   the ECO should become a stage of its own.
-- Surviving mutants and one bench weakness are listed in `tb/pending`.
+- Surviving mutants and one bench weakness are listed in `signoff/pending`.
 
 ## Building and testing
 
