@@ -78,3 +78,24 @@ Flat timing across the hierarchy after the ECO, by
 levels, gives setup +24.6 ps at SS and +232.1 ps at FF, hold +32.7 ps at SS
 and +13.3 ps at FF, and a core clock skew of 60.5 ps at SS and 60.4 ps at FF
 against 100 ps.
+
+4. Own checks on the routed levels
+==================================
+
+The project's own checks were run on the final DEFs and netlists of both
+levels of the same commit. The following table gives the results.
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+scan shift, ``make scan-shift``        tile: 16 chains of 740 flops pass; top:
+``SCAN_SHIFT_STAGE=6_final``           16 chains of 6,228 or 6,229 flops
+                                       through the eight tiles and the hclk
+                                       chain of 179 pass
+``scripts/check_floorplan.py``         tile 42 items pass, utilisation 53.14%;
+                                       top 57 items pass, channels 8.154 um
+``scripts/banned_cells.py``            no banned instance in either final
+                                       netlist (30,905 and 53,855 cells)
+``scripts/slvt_share.py``              tile 0.63%, top 0%, no SLVT register
+``scripts/flat_timing.tcl``            section 3
+=====================================  ==========================================
