@@ -12,16 +12,22 @@ Top: first whole sign-off
 
 ``signoff run signoff/sd_top.toml -j 8 --record`` on the routed top after its
 timing ECO (commit 26077d7), with the tile's passing run of
-``tile_signoff.rst`` as its hardened block. The following lines are from its
-output, as far as the run had reached when this record was written: drc,
-levels, goals and record had not reported yet.
+``tile_signoff.rst`` as its hardened block. It ended SIGNOFF FAIL with 26
+checks passed, and its figures are in ``runs/signoff.csv``. The following
+lines are from its output.
 
 ::
 
     PASS  lock, size, equiv, design, rtl, bench, coverage, gatesim,
           placement, grid, mutants, power, lvs, electrical, parasitics,
           corners, slack, macros, exceptions, constrained, clocks, sdc,
-          routing
+          routing, drc, levels, goals
+    PASS  drc          3 of 3 items passed, 5999 s
+            note: the deck ran on 443 of the die's 2214 windows
+            note: 160880 markers lie in 16 rules that stock blocks break too,
+            and are not judged
+    SIGNOFF FAIL sd_top (not signed off): 26 passed; failed: structure,
+    crossings, ir; not applicable: frozen, antenna, rebuilt, faults, record
     FAIL  structure    4 of 6 items passed, 90 s
             fail constant_output: 10 constant outputs not listed under
             [[allow]] what = "constant_output": ahb_readyout, ahb_resp,
@@ -68,7 +74,9 @@ Figure                         Value            Limit or target
 =============================  ===============  ===========================
 setup slack, worst             +12.1 ps         0, timed with the tile's
                                                 Liberty views
-hold slack, worst              +13.0 ps at FF   0
+hold slack, worst              +13.0 ps         0
+throughput                     151.43 M/s       144 M vectors/s
+power at the workload          519 mW           estimate: typical SRAM views
 static IR drop                 14.4% VDD,       1.0% (top share of 3%)
                                13.8% VSS
 =============================  ===============  ===========================

@@ -44,9 +44,9 @@ The tile is signed off: `signoff run signoff/sd_tile.toml` ended SIGNOFF
 PASS. The top level is not signed off. Its first whole run passed every
 timing, function, routing, LVS and power check, failed structure and
 crossings for want of configuration entries that are now listed (and pass
-alone), and missed the static IR drop by far; drc, levels and record had not
-reported when these figures were taken. The open items stand in
-`signoff/pending` and `runs/top_signoff.rst`.
+alone), and missed the static IR drop by far (SIGNOFF FAIL, 26 checks
+passed). The open items stand in `signoff/pending` and
+`runs/top_signoff.rst`.
 
 RTL freeze is declared at commit 15c7010: the routed runs call for no further
 RTL change. The routed tile has 7,942 um2 of standard cells and taps and
