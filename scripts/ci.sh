@@ -49,6 +49,7 @@ step reset-unknowns    make --no-print-directory xprop
 step tile-flow         make --no-print-directory ci-flow
 step tile-floorplan    make --no-print-directory sd_tile-floorplan-check
 step tile-cells        make --no-print-directory sd_tile-cell-check
+step tile-scan-shift   make --no-print-directory scan-shift-tile
 step tile-early        signoff run signoff/sd_tile.toml --early build/sd_tile/3_place.def --out "$OUT/early_tile"
 
 # Top synthesized with the placed tile's views
