@@ -20,7 +20,7 @@ SYNTH_LOG_FAIL := \[SDC-00[236]\]
 # ----------------------------------------------------------------------------
 
 LAYOUT_TOOL := laypnr
-LAYOUT_CMD   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+LAYOUT_CMD   = LAYOUT_HOOKS=tools/hooks/layout.tcl $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 # Constraints that name an object that does not exist (STA-0350 to 0369) or
 # that are dropped for an empty list (STA-0471)
