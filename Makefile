@@ -83,7 +83,7 @@ sd_top_GDS  := $(KIT_GDS) $(BUILD)/sd_tile/6_final.gds
 sd_tile_GDS_LEFS := $(sd_tile_LEFS)
 sd_top_GDS_LEFS  := $(KIT_LEFS) $(TILE_VIEWS)/sd_tile.lef
 
-FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl
+FLOW_COMMON := flow/common/setup.tcl flow/common/procs.tcl flow/common/scan.tcl tools/hooks/layout.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps
