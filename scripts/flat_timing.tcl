@@ -180,7 +180,19 @@ set unannotated [expr {$unannotated - $unloaded}]
 set setup_wns [worst_slack -max]
 set hold_wns  [worst_slack -min]
 
-# Skew is taken on the late rising arrivals at every register clock pin
+# The tool's own skew report, with the derates: latest late arrival less
+# earliest early arrival over the clock's sinks. It is printed for the run
+# record and not judged.
+puts ""
+puts "Clock skew report of $clock_name with the 5% derates (not judged):"
+if {[catch {report_clock_skew -clocks $clock_name -digits 1} message]} {
+  stop "report_clock_skew failed: $message"
+}
+
+# The core clock skew of the specification (section 6.3) is the spread of
+# the late rising arrivals at every register and macro clock pin at this
+# corner, without derates, so the derates are taken off before it is taken
+unset_timing_derate
 set clock_pins [all_registers -clock $clock_name -clock_pins]
 if {[llength $clock_pins] == 0} {
   stop "no register is clocked by $clock_name"
