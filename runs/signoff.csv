@@ -1,18 +1,18 @@
 name,figure,value
 sd_tile,bench_tile_interval_cycles,56
 sd_tile,bench_tile_latency_cycles,127
-sd_tile,cell_area_um2,7875.77
+sd_tile,cell_area_um2,7615.09
 sd_tile,core_area_um2,19485.4
 sd_tile,die_area_um2,20093.1
 sd_tile,excepted_endpoints,0
 sd_tile,exceptions,2
-sd_tile,hold_slack_ns,0.013318
+sd_tile,hold_slack_ns,0.013416
 sd_tile,period_ns,0.943
-sd_tile,power_mw,64.0735
-sd_tile,setup_slack_ns,0.033181
+sd_tile,power_mw,63.6848
+sd_tile,setup_slack_ns,0.03087
 sd_tile,synth_cells,44965
 sd_tile,timed_endpoints,48266
-sd_tile,wire_length_um,287289
+sd_tile,wire_length_um,277330
 sd_top,bench_tile_interval_cycles,56
 sd_top,cell_area_um2,4148.87
 sd_top,core_area_um2,206088
