@@ -516,6 +516,19 @@ ir-study: $(BUILD)/sd_top/2_floorplan.odb
 SCAN_SHIFT_STAGE ?= 3_place
 XPROP_STAGE      ?= 1_synth
 
+# Hold buffers of each level's netlists by the pins that they end at, with
+# the scan flops, clock gates and buffers (scripts/hold_buffers.py), and
+# what the top's bands hold on its global routes (scripts/band_report.tcl)
+HOLD_REPORT_STAGES ?= 6_final
+.PHONY: hold-report band-report
+hold-report:
+	@python3 scripts/hold_buffers.py $(foreach level,$(LEVELS),$(foreach stage,$(HOLD_REPORT_STAGES),$(BUILD)/$(level)/$(stage).v))
+
+band-report:
+	@DATABASE=$(BUILD)/sd_top/5_1_grt.odb $(LAYOUT_CMD) scripts/band_report.tcl 2>&1 \
+	    | sed -n '/^Tile row/,$$p' | tee $(BUILD)/sd_top/reports/band_report.txt
+	@grep -q '^busiest north' $(BUILD)/sd_top/reports/band_report.txt
+
 .PHONY: scan-shift scan-shift-tile xprop xprop-netlist test-sim-checks
 
 scan-shift-tile:
