@@ -424,6 +424,7 @@ signoff:
 	$(call signoff_step,banned cells,python3 scripts/banned_cells.py $(NETLISTS))
 	$(call signoff_step,SLVT share sd_tile,python3 scripts/slvt_share.py $(BUILD)/sd_tile/6_final.v --limit 25)
 	$(call signoff_step,SLVT share sd_top,python3 scripts/slvt_share.py $(BUILD)/sd_top/6_final.v --limit 25)
+	$(call signoff_step,hold buffers by end,$(MAKE) --no-print-directory hold-report)
 	@if [ -s $(BUILD)/signoff/failed.txt ]; then echo "failed:"; cat $(BUILD)/signoff/failed.txt; false; fi
 	@echo "signoff: every step passed"
 

@@ -184,8 +184,10 @@ set hold_wns  [worst_slack -min]
 # earliest early arrival over the clock's sinks. It is printed for the run
 # record and not judged.
 puts ""
-puts "Clock skew report of $clock_name with the 5% derates (not judged):"
-if {[catch {report_clock_skew -clocks $clock_name -digits 1} message]} {
+# The report takes all clocks, since its -clocks option fails in this
+# OpenSTA (an unset variable).
+puts "Clock skew report with the 5% derates, $clock_name and hclk (not judged):"
+if {[catch {report_clock_skew -digits 1} message]} {
   stop "report_clock_skew failed: $message"
 }
 
