@@ -125,8 +125,8 @@ diagonal r = r_ii. For each of the real and imaginary parts v of c:
    [n0, n0 - s, n0 - 2s] when n0 + s does not, and [n0, n0 + s, n0 + 2s] when
    n0 - s does not.
 
-The region bit is set when |o| of the real part is at least |o| of the
-imaginary part. Child e (0 to 7) takes the list positions (real, imaginary)
+The region bit is set when the magnitude of o of the real part is at least
+that of the imaginary part. Child e (0 to 7) takes the list positions (real, imaginary)
 of the following table, and its symbol is the pair of indexes at those
 positions.
 
@@ -368,21 +368,21 @@ clock to output, 25 ps of setup and 5% derate, about 800 ps. An LVT gate at
 SS with a fanout of two to four takes 35 to 50 ps, so a cycle holds about 16
 gate levels. The following table gives the planned depth of each stage.
 
-=====  =====================================================  ======
-Stage  Critical path                                          Levels
-=====  =====================================================  ======
-1      17-bit comparator, one-hot 4:1 select                  13
+=====  ========================================================  ========
+Stage  Critical path                                             Levels
+=====  ========================================================  ========
+1      17-bit comparator, one-hot 4:1 select                     13
 2      17-bit comparator, one-hot select, busy set,
-       address encode                                         15
-3      SRAM clock to output (218 ps), 4:1 multiple select     5 + SRAM
+       address encode                                            15
+3      SRAM clock to output (218 ps), 4:1 multiple select        5 + SRAM
 4      6:2 carry-save compressor, 18-bit carry-lookahead add,
-       saturation                                             16
-5      7 parallel 15-bit compares against m r, count encode   12
+       saturation                                                16
+5      7 parallel 15-bit compares against m r, count encode      12
 6      offset magnitude compare, table select, subtract,
-       round and saturate                                     16
-7      8-bit squarer (7 x 7 magnitude) and 15-bit add          15
-8      17-bit add, free-row priority encode, write enables   14
-=====  =====================================================  ======
+       round and saturate                                        16
+7      8-bit squarer (7 x 7 magnitude) and 15-bit add            15
+8      17-bit add, free-row priority encode, write enables       14
+=====  ========================================================  ========
 
 The region lookup is split so that one stage compares a centre with the
 multiples m r and the next forms the offset and its sign from the count. The
@@ -556,14 +556,55 @@ with M1 and M2 rails and vertical M5 straps as the power pins (section 7).
 6.2 Top
 -------
 
-The top is a 7:1 strip of about 1,223 x 171 um with the eight tiles in one
+The top is a 7:1 strip of 1,223.42 x 175.23 um with the eight tiles in one
 row in R0 and channels of 8 um (10 um at most). The north band holds the
-dealer and the broadcast bus, the south band the collection bus and the
-merge. The tone-stream pins are centred on the north edge and the LLR pins on
-the south edge. A column west of tile 0 holds the register file, the
-synchronisers, the reset logic and the clock and scan entry. The top routes
-on M1 to M7, and M8 and M9 carry power. The top's straps on M6 to M9 join
-each tile on M6.
+dealer and the broadcast bus, the south band the collection bus, the merge
+and its output FIFO. The tone-stream pins are centred on the north edge and
+the LLR pins on the south edge. A column west of tile 0 holds the register
+file, the synchronisers, the reset logic and the clock and scan entry. The
+top routes on M1 to M7, and M8 and M9 carry power. The top's straps on M6 to
+M9 join each tile on M6.
+
+The tile row must stand on both the cell rows (0.27 um) and the tiles' pin
+grid (0.048 um), so the bands grow in steps of 2.16 um: the north band is a
+whole number of steps, and the south band 1.08 um more, since the core
+starts 1.08 um above the die's edge. Each band is as high as the larger of
+two needs, plus one step for the landings of the tiles' pins on its side:
+
+- its cells at the placement density of 0.5 over the stretch where they
+  gather, and
+- the signal wires that run along it at its busiest cross-section, over the
+  horizontal tracks that routing may use there.
+
+Routing may use M4 (20.8 tracks per um), M6 outside the power straps (12.0)
+and half of M2 (13.0), with the router's 25% reserve kept: 34.4 tracks per
+um. The cells and wires below are counted by ``scripts/band_report.tcl``
+(``make band-report``) on the global routes of the release 1.0 floorplan.
+
+==============================  ======================  ======================
+Figure                          South band              North band
+==============================  ======================  ======================
+holds                           output FIFO, merge,     dealer, broadcast bus,
+                                collection bus, tile    register file's wires,
+                                output landings         tile input landings
+cells where they gather         2,351 um2 over 400 um   618 um2 over 200 um
+rows at density 0.5             11.8 um                 6.2 um
+wires at the busiest section    416 (x = 525 um)        310 (x = 125 um)
+tracks at 34.4 per um           12.1 um                 9.0 um
+with one step for landings      14.3 um                 11.2 um
+next height on the steps        16.20 um                12.96 um
+height                          18.36 um                12.96 um
+==============================  ======================  ======================
+
+At 16.20 um the south band was still over the router's reserve at global
+routing by 79 tracks, a few at a time beside the output FIFO
+(``runs/area_power_recovery.rst``, section 4): the FIFO's cells and pins take
+more of M2 and M4 than the estimate allows. The south band therefore has one
+step more. The core is 18.36 + 141.75 + 12.96 = 173.07 um high and the die
+175.23 um, 4.32 um more than release 1.0's, for 2.5% more top area. The
+release 1.0 floorplan gave the south band 11.88 um and overflowed there by
+1,525 tracks, and a study with 18.36 and 8.64 um overflowed in the north band
+by 8 tracks at the tiles' input pins (``runs/top_bus_plan.rst``).
 
 6.3 Clocks
 ----------
@@ -586,14 +627,50 @@ at SS. The top delays its own sinks by the tile's insertion delay, read from
 the tile's timing view at each corner, so that skew across the hierarchy
 stays within 100 ps (DR-11).
 
+The core clock skew is the spread of the late rising arrivals of
+``core_clk`` at every register and macro clock pin of the flat design (the
+top with its eight routed tiles and their parasitics) at one corner, without
+derates. It is measured at SS and FF by the flat timing step of
+``make signoff`` (``scripts/flat_timing.tcl``), which takes the derates off
+before it reads the arrivals. The timing tool's own skew report is printed
+beside it: it takes the worst pair of launching and capturing pins with the
+5% derates (late at the launch, early at the capture), adds the 28 ps of
+setup uncertainty and takes back the common path, and it counts clock-gate
+pins as sinks, so it reads far more (196.2 ps against 66.6 ps at SS in
+release 1.1, ``runs/release_1_1.rst``). It is not the figure that the
+100 ps bound holds.
+
 No flop has an asynchronous reset, since ASAP7 scan flops have no reset pin.
 Control flops have a synchronous reset, and data registers that are always
 written before they are read have none. Every flop is on a scan chain except
 the first stage of each synchroniser. The scan outputs are defined only in
-``shift`` mode, since a chain may end on a data register. The top has 16 chains in the core domain, each passing through
-the eight tiles in order, and one chain in the fabric domain. A tile has 16
-chains. Clock gates are ICG cells behind a wrapper, with the test enable on
-``scan_en``.
+``shift`` mode, since a chain may end on a data register. The top has 16
+chains in the core domain, each passing through the eight tiles in order,
+and one chain in the fabric domain. A tile has 16 chains. Clock gates are
+ICG cells behind a wrapper, with the test enable on ``scan_en``.
+
+A shift path from one flop's output to the next flop's scan input has no
+logic, so its hold slack is the flop's clock-to-output delay less the skew
+between the two clock pins. The chains therefore follow the clock tree. They
+are stitched after global placement in the order of the clock gates, and
+again once the tree is built, before hold repair, in the order of the leaf
+buffers: the flops of one leaf buffer are neighbours on a chain, ordered by
+place, and a chain crosses from one leaf or gate to the next once. A tile
+cuts this order into 16 chains of 740 flops from its west to its east edge.
+The top's core chains take whole leaf clusters in order along the strip, so
+that each chain still runs from the last tile at the east end to the west
+edge; their lengths differ by at most one flop.
+
+Hold is repaired with a margin that covers what the block loses after the
+repair. In release 1.0 the tile lost 7.6 ps at FF from its global routes to
+extraction and up to 6 ps from timing alone to flat timing across the
+hierarchy (``runs/tile_clock_tree.rst``, section 3), so its margin is 14 ps.
+The top repairs hold again on its extracted parasitics (the routed ECO), so
+its margin of 10 ps covers only the step from the block alone to flat
+timing. With the chains in tree order the losses are smaller (0.1 ps from
+global routes to extraction in the tile, flat hold at FF equal to the top's
+own), so these margins leave room (``runs/area_power_recovery.rst``,
+section 3).
 
 7. Power
 ========
@@ -645,6 +722,26 @@ M5 and M6 route, plus 50 ps of clock to output, that is about 160 ps, so each
 tile port is given 450 ps outside the tile, which leaves the top more than
 twice the wire delay and the tile about 400 ps from its pin to its first
 register. The ``cfg_`` ports are timed like ``in_``.
+
+8.1 Repeaters and crosstalk
+---------------------------
+
+The top's long wires get repeaters by plan. The spacing is the one at which
+a line of equal repeaters has the least delay per um, from the SS Liberty
+tables of the repeater and the wire resistance and capacitance of the bus
+layers (``scripts/repeater_spacing.py``): 168 um for BUFx4f on M6, at
+0.558 ps per um and a slew of about 117 ps, and 180 um on M7. The repair cuts
+wires longer than 172 um, within 0.1% of the least delay on M6. Slew and
+capacitance are repaired to the Liberty and SDC limits with a tenth of each
+kept in hand for detailed routing and extraction.
+
+Crosstalk is not analysed by the sign-off run, and no limit of this
+specification or of the Liberty views bounds it: the tile's views allow
+edges of up to 320 ps at its pins. The layout tool's own crosstalk cures,
+which gave every net into or over a tile an edge of about 71 ps and made
+most of release 1.0's 7,285 repair buffers after global routing, are
+therefore off at the top. Edges into the tiles are held by the Liberty
+limits alone.
 
 9. Verification
 ===============
