@@ -42,6 +42,10 @@ Run                            Level    Stage      WNS ps   TNS ps      Hold ps 
 ``top_ir_drop``, before        sd_top   extracted  +24.5    0           +13.3    n/a       0      4,070.8   80.0
 ``top_ir_drop``, after         sd_tile  extracted  +28.0    0           +11.6    1         0      7,875.8   53.1
 ``top_ir_drop``, after         sd_top   extracted  +34.1    0           +12.5    1,239     0      4,148.9   80.1
+``area_power_recovery``, bef.  sd_tile  extracted  +28.0    0           +11.6    0         0      7,875.8   53.1
+``area_power_recovery``, bef.  sd_top   extracted  +34.1    0           +12.5    1,525     0      4,148.9   80.1
+``area_power_recovery``, aft.  sd_tile  extracted  +23.2    0           +14.0    0         0      7,615.1   51.8
+``area_power_recovery``, aft.  sd_top   extracted  +21.9    0           +13.1    8         0      3,228.9   77.6
 =============================  =======  =========  =======  ==========  =======  ========  =====  ========  ======
 
 In ``tile_routing``, before, detailed routing found no way into 851 macro
@@ -56,6 +60,11 @@ global route reports no overflow. The ``top_ir_drop`` rows are the top of
 the ``top_eco`` run and the rebuilt levels of commit 3090858, with the new
 grids of both levels, the bus reset of DR-19 and the ECO as a stage of its
 own.
+The ``area_power_recovery`` rows are a clean rebuild of release 1.0 (commit
+e65f1f3; its top overflow is that of the repair at global route, 1,525
+tracks, where the ``top_ir_drop`` row gives the first pass) and the build of
+commit 1738393, with the scan chains in clock-tree order, the top's
+repeaters by plan and its new bands.
 
 The following records give the causes and fixes.
 
@@ -87,6 +96,9 @@ The following records give the causes and fixes.
 - ``ci_lanes.rst``: the CI steps in three lanes.
 - ``figure_sources.rst``: the tile size figures and their runs.
 - ``release_1_0.rst``: the release run of both levels at the release bars.
+- ``area_power_recovery.rst``: hold buffers on the scan paths, the top's
+  repeaters and its bands, with the attempts of each (release 1.1).
+- ``release_1_1.rst``: the release run of release 1.1.
 
 The placed layouts are ``sd_tile_place.png`` and ``sd_top_place.png``
 (``make pictures``), the routed ones ``sd_tile_route.png``,

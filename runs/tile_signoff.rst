@@ -136,3 +136,45 @@ clock slew at TT               32.5 ps                 60 ps
 cell area, placed cells        7,876 um2, 53,644
 die                            20,093 um2              20,094 um2 (goal)
 =============================  ======================  ==============
+
+6. Recorded run of release 1.1
+==============================
+
+``signoff run signoff/sd_tile.toml -j 8 --record`` on the tile of commit
+6449b60, whose scan chains follow the clock tree and whose hold margin is
+14 ps (``area_power_recovery.rst``, section 3), ended SIGNOFF PASS with 28
+checks and renewed the tile's rows of ``runs/signoff.csv`` (commit
+5adef63). The routed netlist of later rebuilds up to commit 1738393 has the
+same md5.
+
+::
+
+    PASS  slack        36 of 36 items passed, 482 s
+    PASS  ir           2 of 2 items passed, 1703 s
+            note: static, with ideal supplies: VDD over its 52 pin shapes on M5; VSS over its 52 pin shapes on M5
+    PASS  rtl          7 of 7 items passed, 1853 s
+            note: not a full proof: 162 of 36612 compare points rest on 20000 random cycles
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sd_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The following table gives the main figures beside those of section 5.
+
+=============================  ======================  ======================
+Figure                         Release 1.0 (sec. 5)    Release 1.1
+=============================  ======================  ======================
+setup slack, SS / TT / FF      +33.2 / +223.9 /        +30.9 / +229.3 /
+                               +277.6 ps               +281.8 ps
+hold slack, SS / TT / FF       +27.1 / +19.5 /         +37.8 / +22.7 /
+                               +13.3 ps                +13.4 ps
+static IR drop                 0.87% VDD, 0.87% VSS    0.87% VDD, 0.87% VSS
+power at the workload          64.07 mW                63.68 mW
+of it sequential, logic,       13.64, 8.53, 4.80,      13.65, 8.32, 4.61,
+clock, SRAM                    37.10 mW                37.11 mW
+clock latency, SS (mean)       221 ps                  219 ps
+clock skew, port skew          15.1 ps, 5.8 ps         17.6 ps, 8.3 ps
+cell area, placed cells        7,876 um2, 53,644       7,615 um2, 49,342
+wire length                    287,289 um              277,330 um
+=============================  ======================  ======================
+
+The 162 compare points left on random cycles are proved by the project's
+own equivalence step on the routed netlist (``tile_rtl_proof.rst``).
