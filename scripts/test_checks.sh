@@ -187,5 +187,14 @@ expect handoff_sdc_no_reference fail 'ERROR: .* takes no clock reference from at
 expect handoff_sdc_missing_spef fail 'ERROR: reading the design failed' \
   "${handoff[@]}" SPEF_STEM=$scratch/no_such CONSTRAINTS=$cases/handoff_tile.sdc "${handoff_run[@]}"
 
+# ----------------------------------------------------------------------------
+# Hold buffers by end
+# ----------------------------------------------------------------------------
+
+expect hold_buffers_good pass 'hold_buffers.v +2 +0 +4 +2 +1 +1 +0 +1$' \
+  python3 scripts/hold_buffers.py $cases/hold_buffers.v
+expect hold_buffers_unparsed fail 'statement not understood: always' \
+  python3 scripts/hold_buffers.py $cases/bad_unparsed.v
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
