@@ -20,15 +20,20 @@ one per 160 MHz radio. Each is a separate instance with its own clocks,
 resets and register file, and every figure in these notes holds for either
 instance.
 
-The following table gives the outlines. They are read from the LEF abstracts
-and the routed DEFs of the hand-off of commit e65f1f3.
+These notes give the figures of the build of commit 1738393, the candidate
+for release 1.1. Each section names the file or run that gives its figures.
+Figures that this build does not yet renew are marked as those of release
+1.0 (commit e65f1f3).
+
+The following table gives the outlines. They are read from the hand-off LEF
+abstracts and the routed DEFs of the build of commit 1738393.
 
 =========================  ==========================  ==========================
 Figure                     ``sd_top``                  ``sd_tile``
 =========================  ==========================  ==========================
-die                        1,223.424 x 170.910 um      141.750 x 141.750 um
-die area                   209,095 um2                 20,093 um2
-core                       1,221.264 x 168.750 um      139.590 x 139.590 um
+die                        1,223.424 x 175.230 um      141.750 x 141.750 um
+die area                   214,381 um2                 20,093 um2
+core                       1,221.264 x 173.070 um      139.590 x 139.590 um
 core margin                1.080 um on every side      1.080 um on every side
 signal routing layers      M1 to M7                    M1 to M5
 obstructed in the LEF      M1 to M9, whole outline     M1 to M5, whole outline
@@ -44,9 +49,11 @@ south-west corner.
 
 The tiles stand in one row in R0, tile 0 at the west end, at a pitch of
 149.904 um with channels of 8.154 um between them. Tile j is placed at x =
-22.896 + 149.904 j um and y = 12.960 um in the routed top DEF of commit
-e65f1f3, so the row spans x = 22.896 to 1,213.974 um and y = 12.960 to
-154.710 um. The column between the west core edge and tile 0 holds the
+22.896 + 149.904 j um and y = 19.440 um in the routed top DEF of the build
+of commit 1738393, so the row spans x = 22.896 to 1,213.974 um and y =
+19.440 to 161.190 um. The band between the south core edge and the tiles is
+therefore 18.360 um high, and the band between the tiles and the north core
+edge 12.960 um. The column between the west core edge and tile 0 holds the
 register file, the synchronisers, the reset logic and the clock and scan
 entry.
 
@@ -60,8 +67,8 @@ The stream interfaces are centred on the north and south edges, on M5, with
 one pin every 0.144 um (three M5 tracks). Every pin shape is 0.024 um wide
 and reaches 0.084 um into the outline. The pins of a bus run from the highest
 index in the west to the lowest in the east. The following table gives the
-order, read from the routed top DEF of commit e65f1f3, with x at the pin
-centre.
+order, read from the routed top DEF of the build of commit 1738393, with x at
+the pin centre.
 
 =====  =================================  ===========  ===========
 Edge   Pins, west to east                 x from (um)  x to (um)
@@ -87,8 +94,8 @@ but no order, so the AHB-Lite pins are not in bus order, and their positions
 must be taken from the LEF. The unused inputs ``ahb_trans[0]`` and
 ``ahb_wdata[31:17]`` and the constant outputs ``ahb_resp`` and
 ``ahb_readyout`` lie away from the bus. The following table gives the order,
-read from the routed top DEF of commit e65f1f3, with y at the pin centre.
-No pin is placed on the east edge.
+read from the routed top DEF of the build of commit 1738393, with y at the
+pin centre. No pin is placed on the east edge.
 
 ====================  ========================================================
 y (um)                Pins, south to north
@@ -97,35 +104,35 @@ y (um)                Pins, south to north
 0.876 to 1.020        ahb_wdata[31], ahb_wdata[30]
 1.164                 scan_out[16]
 1.308                 ahb_resp
-1.452 to 1.596        ahb_wdata[29], ahb_wdata[28]
-10.236                core_rst_n
-30.252                scan_en
-58.044 to 60.204      scan_in[15] to scan_in[0]
-61.644 to 63.804      scan_out[15] to scan_out[0]
-82.668                ahb_readyout
-105.132               core_clk
-150.492 to 150.924    ahb_addr[6], ahb_addr[9], ahb_addr[7], ahb_addr[8]
-153.084 to 162.444    ahb_size[1], ahb_size[2], ahb_size[0], ahb_addr[1],
-                      ahb_addr[0], ahb_addr[5], ahb_addr[4], ahb_rdata[6],
-                      ahb_write, ahb_trans[1], ahb_sel, ahb_ready,
-                      ahb_rdata[21], ahb_rdata[9], hresetn, ahb_rdata[2],
-                      ahb_rdata[8], ahb_rdata[1], ahb_rdata[19],
-                      ahb_rdata[27], ahb_rdata[5], ahb_rdata[24],
-                      ahb_rdata[11], ahb_rdata[0], ahb_rdata[4], ahb_rdata[3],
-                      ahb_rdata[26], ahb_rdata[23], ahb_rdata[25],
-                      ahb_rdata[17], ahb_rdata[18], ahb_wdata[16],
-                      ahb_addr[2], ahb_rdata[7], ahb_addr[3], ahb_addr[10],
-                      ahb_addr[11], ahb_rdata[22], ahb_rdata[29],
-                      ahb_rdata[20], ahb_wdata[8], ahb_rdata[28],
-                      ahb_rdata[30], ahb_wdata[12], ahb_wdata[9],
-                      ahb_rdata[15], ahb_wdata[1], ahb_wdata[5], ahb_wdata[0],
-                      ahb_wdata[6], ahb_wdata[10], ahb_wdata[15],
-                      ahb_wdata[4], ahb_rdata[16], ahb_wdata[13],
-                      ahb_wdata[7], ahb_rdata[14], ahb_wdata[3], ahb_wdata[2],
-                      ahb_wdata[11], hclk, ahb_wdata[14], ahb_rdata[31],
-                      ahb_rdata[10], ahb_rdata[12], ahb_rdata[13]
-167.628 to 168.924    ahb_wdata[27] to ahb_wdata[18]
-169.932 to 170.076    ahb_wdata[17], ahb_trans[0]
+1.452 to 1.884        ahb_wdata[29] to ahb_wdata[26]
+33.276                core_rst_n
+36.732                scan_en
+64.524 to 66.684      scan_in[15] to scan_in[0]
+68.124 to 70.284      scan_out[15] to scan_out[0]
+90.300                ahb_readyout
+110.892               core_clk
+159.276 to 169.212    ahb_addr[6], ahb_addr[9], ahb_addr[8], ahb_addr[7],
+                      ahb_size[1], ahb_size[2], ahb_size[0], ahb_addr[1],
+                      ahb_addr[0], ahb_addr[5], ahb_addr[4], ahb_addr[2],
+                      ahb_addr[3], ahb_rdata[9], ahb_addr[11], ahb_addr[10],
+                      ahb_rdata[8], ahb_rdata[21], ahb_rdata[19],
+                      ahb_wdata[8], ahb_rdata[20], ahb_sel, ahb_ready,
+                      hresetn, ahb_rdata[6], ahb_write, ahb_rdata[17],
+                      ahb_rdata[28], ahb_rdata[18], ahb_rdata[5],
+                      ahb_rdata[16], ahb_trans[1], ahb_wdata[16],
+                      ahb_rdata[23], ahb_rdata[27], ahb_rdata[1],
+                      ahb_wdata[13], ahb_rdata[14], ahb_wdata[14],
+                      ahb_wdata[0], ahb_wdata[9], ahb_rdata[10],
+                      ahb_wdata[10], ahb_wdata[15], ahb_wdata[12],
+                      ahb_wdata[11], ahb_rdata[4], ahb_wdata[6], ahb_wdata[5],
+                      ahb_wdata[1], ahb_wdata[4], ahb_wdata[2], ahb_wdata[3],
+                      ahb_wdata[7], hclk, ahb_rdata[22], ahb_rdata[26],
+                      ahb_rdata[30], ahb_rdata[0], ahb_rdata[31],
+                      ahb_rdata[3], ahb_rdata[2], ahb_rdata[7], ahb_rdata[29],
+                      ahb_rdata[24], ahb_rdata[25], ahb_rdata[12],
+                      ahb_rdata[11], ahb_rdata[13], ahb_rdata[15]
+172.524 to 172.956    ahb_wdata[25] to ahb_wdata[22]
+173.676 to 174.396    ahb_wdata[21] to ahb_wdata[17], ahb_trans[0]
 ====================  ========================================================
 
 2.3 Tile pins
@@ -135,9 +142,9 @@ The tile pins are joined inside the top and are given here for flat analysis
 and for the GDS merge. The tile takes its stream and configuration on the
 north edge and gives its results on the south edge, on M5. Its scan chains
 pass from west to east on M4. Every interface has a pitch of 0.144 um. The
-following table gives the order, read from the routed tile DEF of commit
-e65f1f3, in tile coordinates at the pin centre. North and south pins run
-west to east, and west and east pins south to north.
+following table gives the order, read from the routed tile DEF of the build
+of commit 1738393, in tile coordinates at the pin centre. North and south
+pins run west to east, and west and east pins south to north.
 
 =====  ===================================  ===========  ===========
 Edge   Pins, in order                       From (um)    To (um)
@@ -167,21 +174,21 @@ east   scan_out[15] to scan_out[0]          y = 48.684   y = 50.844
 The detector has one supply, VDD, and ground, VSS. The top's supply pins are
 its M9 straps, which run north to south over the whole core. The following
 table gives the supply pins of both levels, read from the hand-off LEF
-abstracts of commit e65f1f3. The index k runs from 0 to 112 in the top and
-from 0 to 51 in the tile.
+abstracts of the build of commit 1738393. The index k runs from 0 to 112 in
+the top and from 0 to 51 in the tile.
 
-=====  ===  =====  ======  =======  ======================  ===================
+=====  ===  =====  ======  =======  ======================  ====================
 Level  Net  Layer  Straps  Width    Strap centres (um)      Extent (um)
-=====  ===  =====  ======  =======  ======================  ===================
-top    VSS  M9     113     2.0 um   x = 5.08 + 10.8 k       y = 1.071 to 169.839
-top    VDD  M9     113     2.0 um   x = 8.08 + 10.8 k       y = 1.071 to 169.839
+=====  ===  =====  ======  =======  ======================  ====================
+top    VSS  M9     113     2.0 um   x = 5.08 + 10.8 k       y = 1.071 to 174.159
+top    VDD  M9     113     2.0 um   x = 8.08 + 10.8 k       y = 1.071 to 174.159
 tile   VSS  M5     52      0.12 um  x = 2.58 + 2.7 k        y = 1.07 to 140.68
 tile   VDD  M5     52      0.12 um  x = 2.772 + 2.7 k       y = 1.07 to 140.68
-=====  ===  =====  ======  =======  ======================  ===================
+=====  ===  =====  ======  =======  ======================  ====================
 
 The following table gives the grids of both levels as their grid scripts
-build them. Straps on M5, M7 and M9 run north to south, those on M6 and M8
-east to west.
+build them and as the routed DEFs of the build of commit 1738393 hold them.
+Straps on M5, M7 and M9 run north to south, those on M6 and M8 east to west.
 
 =====  =================================  ====================================
 Layer  Top                                Tile
@@ -190,7 +197,7 @@ M1/M2  0.018 um rails on every row, in    0.018 um rails on every row
        the bands and the west column
 M5     0.12 um pairs every 5.4 um, in     0.12 um pairs every 2.7 um (the
        the bands and the west column      pins)
-M6     0.576 um pairs every 5.4 um        none
+M6     0.576 um pairs every 5.67 um       none
 M7     0.544 um pairs every 2.7 um        none
 M8     2.0 um pairs every 10.8 um         none
 M9     2.0 um pairs every 10.8 um (the    none
@@ -199,8 +206,11 @@ M9     2.0 um pairs every 10.8 um (the    none
 
 The top's M6 straps join every tile's M5 pins. The drop analysis feeds each
 tile's current into the middle of its pins, so an M6 pair and an M8 pair
-straddle the centre line of the tile pins (y = 83.835 um in the top), with
-VSS just below and VDD just above it.
+straddle the centre line of the tile pins (y = 90.315 um in the top), with
+VSS just below and VDD just above it. The line lies 12.5 M6 pitches from the
+tiles' north and south edges, so each edge falls halfway between two M6
+pairs and no pair covers the edges, where the top's wires land on the tile
+pins.
 
 3.2 Joining the SoC grid
 ------------------------
@@ -216,20 +226,24 @@ figures and must be budgeted by the SoC.
 
 The 3% static-drop limit of each rail is shared between the levels, since
 their drops add. The following table gives the shares, with the drop found
-by the sign-off run of commit e65f1f3.
+by the sign-off runs of release 1.0 (commit e65f1f3). These drops stand
+until the sign-off runs of release 1.1 are recorded at both levels, and they
+do not yet reflect the top's taller die and new M6 pitch.
 
-=========  =====  ==========  ===================
-Level      Share  At 0.70 V   Drop at sign-off
-=========  =====  ==========  ===================
+=========  =====  ==========  =============================
+Level      Share  At 0.70 V   Drop at release 1.0 sign-off
+=========  =====  ==========  =============================
 tile       2.0%   14 mV       0.87% VDD, 0.87% VSS (6.1 mV)
 top        1.0%   7 mV        0.56% VDD, 0.60% VSS (4.2 mV)
 in all     3.0%   21 mV
-=========  =====  ==========  ===================
+=========  =====  ==========  =============================
 
 For the drop analysis each channel-store macro takes 2.0 mW and each path
 macro 1.5 mW, and each tile is loaded with the power of its own sign-off run,
 about 64 mW with its SRAMs. The detector takes about 520 mW in all
-(specification, section 7).
+(specification, section 7). These power figures are also release 1.0's
+(commit e65f1f3) until the sign-off runs of release 1.1 are recorded at both
+levels.
 
 4. Clocks
 =========
@@ -240,15 +254,16 @@ about 64 mW with its SRAMs. The detector takes about 520 mW in all
 Both clocks enter at the west edge and are used on the rising edge only.
 Every flip-flop of the hand-off netlists is a rising-edge cell, and the clock
 gates are ICG cells. No clock is generated or divided inside the detector.
-The following table gives the clocks.
+The following table gives the clocks, with the pin positions of the routed
+top DEF of the build of commit 1738393.
 
 ============  ===========  =====  ===========  ===========  ====================
 Clock         Pin          Layer  ``func``     ``shift``    Domain
 ============  ===========  =====  ===========  ===========  ====================
-``core_clk``  y = 105.132  M4     1.06 GHz     100 MHz      streams, tiles,
+``core_clk``  y = 110.892  M4     1.06 GHz     100 MHz      streams, tiles,
                                   (943 ps)     (10 ns)      merge, chains 0 to
                                                             15
-``hclk``      y = 161.724  M4     400 MHz      100 MHz      register file,
+``hclk``      y = 167.052  M4     400 MHz      100 MHz      register file,
                                   (2.5 ns)     (10 ns)      chain 16
 ============  ===========  =====  ===========  ===========  ====================
 
@@ -268,33 +283,34 @@ delay, so that the skew across the hierarchy stays within 100 ps (DR-11). The
 insertion delay seen at ``core_clk`` therefore includes the tile trees.
 
 The following table gives the mean clock arrival at the registers at each
-corner. The figures are printed by the hand-off step of ``make handoff`` of
-commit e65f1f3 and stand in the comments of its SDC files.
+corner. The figures are printed by the hand-off step of ``make handoff`` in
+the build of commit 1738393 and stand in the comments of its SDC files.
 
 ============  ======================  ========  ========  ========  ========
 Clock         Registers               Mode      SS (ps)   TT (ps)   FF (ps)
 ============  ======================  ========  ========  ========  ========
-``core_clk``  top                     func      798.5     610.0     502.8
-``core_clk``  top                     shift     796.4     603.9     494.6
-``core_clk``  tile, from its pin      func      221.7     164.8     132.7
-``core_clk``  tile, from its pin      shift     221.6     165.0     133.0
-``hclk``      top                     both      144.8     109.4     89.4
+``core_clk``  top                     func      797.4     610.0     504.1
+``core_clk``  top                     shift     799.2     611.4     504.6
+``core_clk``  tile, from its pin      func      218.9     163.4     132.2
+``core_clk``  tile, from its pin      shift     217.3     162.5     131.8
+``hclk``      top                     both      131.9     99.6      81.4
 ============  ======================  ========  ========  ========  ========
 
 The timing views of the same hand-off give the shortest and longest clock
-tree path from each clock pin. The following table gives them at an input
-transition of 0 ps. They grow by about 32 ps at SS for a transition of
-320 ps.
+tree path from each clock pin. The following table gives them for a rising
+clock at an input transition of 0 ps, read from the hand-off Liberty views of
+the build of commit 1738393. They grow by about 32 ps at SS for a transition
+of 320 ps.
 
 =====  ============  ====  ========  ========  ========
 View   Clock         Path  SS (ps)   TT (ps)   FF (ps)
 =====  ============  ====  ========  ========  ========
-top    ``core_clk``  min   723.5     552.3     455.2
-top    ``core_clk``  max   818.4     630.0     523.6
-top    ``hclk``      min   123.0     95.1      79.0
-top    ``hclk``      max   132.2     101.9     85.3
-tile   ``core_clk``  min   195.0     144.5     116.1
-tile   ``core_clk``  max   248.9     184.0     147.7
+top    ``core_clk``  min   719.4     551.9     456.1
+top    ``core_clk``  max   817.1     628.1     522.4
+top    ``hclk``      min   113.8     87.2      72.0
+top    ``hclk``      max   121.5     93.9      78.5
+tile   ``core_clk``  min   190.2     143.2     115.8
+tile   ``core_clk``  max   245.9     182.5     147.7
 =====  ============  ====  ========  ========  ========
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
@@ -304,17 +320,19 @@ detector's clock pins earlier than the registers of the neighbouring blocks
 by that arrival, or the difference falls on the budgets.
 
 The flat timing of sign-off reads the same hand-off files and reports the
-arrival at every ``core_clk`` register of both levels. The following table
-gives its figures for the sign-off run of commit e65f1f3.
+late rising arrival at every ``core_clk`` register and macro clock pin of
+both levels, without derates (release 1.0 took the arrivals with the 5% late
+derate). The following table gives its figures for the build of commit
+1738393, read from the flat timing logs of that build.
 
 ==============================================  ===================  ===================
 Figure                                          SS                   FF
 ==============================================  ===================  ===================
-earliest ``core_clk`` register arrival          806.0 ps             503.1 ps
-latest ``core_clk`` register arrival            875.1 ps             557.1 ps
-skew across the hierarchy (limit 100 ps)        69.0 ps              54.0 ps
-setup WNS                                       +28.0 ps             +251.8 ps
-hold WNS                                        +34.9 ps             +12.5 ps
+earliest ``core_clk`` register arrival          765.5 ps             478.3 ps
+latest ``core_clk`` register arrival            832.2 ps             529.3 ps
+skew across the hierarchy (limit 100 ps)        66.6 ps              51.0 ps
+setup WNS                                       +23.1 ps             +252.1 ps
+hold WNS                                        +34.1 ps             +13.1 ps
 ==============================================  ===================  ===================
 
 5. Port timing
@@ -330,31 +348,35 @@ next edge. The ``qr_*`` inputs are ``qr_valid``, ``qr_kind``, ``qr_tone``
 and ``qr_data``, and the ``llr_*`` outputs ``llr_valid``, ``llr_tone`` and
 ``llr_data``. The following table gives the budgets of the committed
 constraints and the worst slack of each group, setup at SS and hold at FF,
-from ``make port-timing`` on the hand-off set of commit e65f1f3. It times
-the top with the tile's Liberty views, in ``func`` for the functional ports
-and in ``shift`` for the scan ports, whose chains 0 to 15 run on
-``core_clk`` and chain 16 on ``hclk``.
+from ``make port-timing`` on the hand-off set of the build of commit
+1738393. It times the top with the tile's Liberty views, in ``func`` for the
+functional ports and in ``shift`` for the scan ports, whose chains 0 to 15
+run on ``core_clk`` and chain 16 on ``hclk``.
 
 =======================  ===  ========  =====  ==========  ===========  ==========
 Ports                    Dir  Clock     Mode   Maximum     Setup slack  Hold slack
                                                delay       at SS        at FF
 =======================  ===  ========  =====  ==========  ===========  ==========
-``qr_*`` inputs          in   core_clk  func   424 ps      +34.3 ps     +38.7 ps
-``qr_ready``             out  core_clk  func   424 ps      +220.4 ps    +82.4 ps
-``llr_ready``            in   core_clk  func   377 ps      +52.8 ps     +29.9 ps
-``llr_*`` outputs        out  core_clk  func   377 ps      +160.8 ps    +63.2 ps
-``ahb_*``, ``hresetn``   in   hclk      func   1,375 ps    +512.8 ps    +30.4 ps
-``ahb_*`` outputs        out  hclk      func   1,375 ps    +583.1 ps    +94.5 ps
-scan_in, scan_en         in   both      shift  424 ps,     +9,095.8 ps  +22.6 ps
+``qr_*`` inputs          in   core_clk  func   424 ps      +33.0 ps     +31.9 ps
+``qr_ready``             out  core_clk  func   424 ps      +233.2 ps    +91.7 ps
+``llr_ready``            in   core_clk  func   377 ps      +23.1 ps     +35.9 ps
+``llr_*`` outputs        out  core_clk  func   377 ps      +184.9 ps    +60.8 ps
+``ahb_*``, ``hresetn``   in   hclk      func   1,375 ps    +536.3 ps    +20.9 ps
+``ahb_*`` outputs        out  hclk      func   1,375 ps    +743.5 ps    +82.9 ps
+scan_in, scan_en         in   both      shift  424 ps,     +9,080.3 ps  +34.8 ps
                                                1,375 ps
-scan_out                 out  both      shift  424 ps,     +9,210.1 ps  +116.4 ps
+scan_out                 out  both      shift  424 ps,     +9,253.9 ps  +98.3 ps
                                                1,375 ps
-``core_rst_n``           in   none      func   943 ps      +434.2 ps    not checked
+``core_rst_n``           in   none      func   943 ps      +547.9 ps    not checked
 =======================  ===  ========  =====  ==========  ===========  ==========
 
-The worst functional setup slack of the top at sign-off is +30.0 ps (a tile
-output into the collection bus), and the worst hold slack +12.3 ps (a scan
-shift path of the broadcast bus), both inside the top.
+At the top's sign-off of release 1.0 (commit e65f1f3), the worst functional
+setup slack was +30.0 ps (a tile output into the collection bus), and the
+worst hold slack +12.3 ps (a scan shift path of the broadcast bus), both
+inside the top. These stay release 1.0's figures until the top's sign-off
+run of release 1.1 is recorded. In the flat timing of the build of commit
+1738393 (section 4.2), the worst setup path at SS is the one from
+``llr_ready`` into the merge's output FIFO, at +23.1 ps.
 
 ``core_rst_n`` is asynchronous. Its path from the pin to the synchroniser is
 bounded to one core period, counted from the pin with no clock latency, in
@@ -426,8 +448,11 @@ chains. It is 1 while the chains shift and must be held at 0 in functional
 operation. In ``shift`` both clocks run at 100 MHz from their own pins, and
 each chain shifts on the clock of its own domain. Core chain n enters at
 ``scan_in[n]``, passes chain n of tiles 0 to 7 in turn, then the top's flops
-of that chain, and leaves at ``scan_out[n]``. The following table gives the
-chains, traced and counted on the routed DEFs of commit e65f1f3.
+of that chain, and leaves at ``scan_out[n]``. Within each level the flops
+are stitched in clock-tree order. The following table gives the chains,
+traced and counted on the routed DEFs of the build of commit 1738393 by
+``make scan-shift SCAN_SHIFT_STAGE=6_final`` (``scripts/scan_shift.py``),
+which also shifted a pattern through every chain.
 
 ================  ========  ===================================  ======
 Chains            Clock     Flops on the chain                   Total
@@ -441,7 +466,9 @@ Chains            Clock     Flops on the chain                   Total
 
 A full load of the core chains takes 6,229 shift cycles, which is 62.3 us at
 100 MHz. Each tile has 16 chains of 740 flops, 11,840 in all, and the top
-has 5,110 scan flops of its own.
+has 5,110 scan flops of its own. Chains 7 and 15 invert, so a bit shifted in
+at ``scan_in[7]`` or ``scan_in[15]`` leaves at the scan output inverted. The
+other chains pass their data true.
 
 8. Hand-off views
 =================
@@ -475,8 +502,8 @@ constraints                 ``sd_top_func.sdc`` for ``func`` and
 approved cells              ``cell_list/``, which holds the approved and
                             banned lists, the report of the rules and the
                             banned instances of every netlist from synthesis
-                            to route (none in the hand-off of commit
-                            e65f1f3)
+                            to route (none in the hand-off of the build of
+                            commit 1738393)
 ==========================  ==================================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -498,17 +525,17 @@ which resolve only on a routed tree. The hand-off step
 three corners, resolves each reference to the register clock pin nearest the
 mean arrival at every corner, and writes it into the hand-off SDC as
 ``-reference_pin``, so the SDC stands alone. The following table gives the
-reference pins of the hand-off of commit e65f1f3.
+reference pins of the hand-off of the build of commit 1738393.
 
-=====  =====  ========  ==========================================================
+=====  =====  ========  ======================================================================
 Level  Mode   Clock     Reference pin
-=====  =====  ========  ==========================================================
-top    func   core_clk  ``u_llr_merge.g_entry[1].word[54]$_DFF_P_/CLK``
-top    shift  core_clk  ``u_broadcast_bus.centre_item[68]$_DFF_P_/CLK``
-top    both   hclk      ``u_config_sender.config_hold[10]$_DFFE_PP_/CLK``
-tile   func   core_clk  ``gen_node[3].u_node.u_own.out_square_re[13]$_DFF_P_/CLK``
-tile   shift  core_clk  ``gen_node[0].u_node.u_own.s7_round_im[4]$_DFF_P_/CLK``
-=====  =====  ========  ==========================================================
+=====  =====  ========  ======================================================================
+top    func   core_clk  ``u_llr_merge.g_entry[20].word[1]$_DFF_P_/CLK``
+top    shift  core_clk  ``u_collection_bus.west_word[11]$_DFF_P_/CLK``
+top    both   hclk      ``u_ahb_registers.ahb_rdata[19]$_SDFF_PP0_/CLK``
+tile   func   core_clk  ``gen_stack[3].u_stack.gen_ctx[1].gen_row[0].metric[0]$_DFFE_PP_/CLK``
+tile   shift  core_clk  ``gen_node[3].u_node.p5_path[2]$_DFF_P_/CLK``
+=====  =====  ========  ======================================================================
 
 The flat timing step of ``make signoff`` reads the hand-off netlists, SPEF
 and SDC, so the set handed over is the one that was timed.
