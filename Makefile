@@ -405,7 +405,8 @@ endef
 
 # Every level from a clean build to GDS, then both sign-offs one at a time
 # and the project's own checks
-SIGNOFF_JOBS ?= 8
+# Checks side by side; the top's DRC windows and drop runs take one core each
+SIGNOFF_JOBS ?= $(shell nproc)
 # --release for the release run
 SIGNOFF_ARGS ?=
 
