@@ -14,17 +14,17 @@ sd_tile,synth_cells,44965
 sd_tile,timed_endpoints,48266
 sd_tile,wire_length_um,277330
 sd_top,bench_tile_interval_cycles,56
-sd_top,cell_area_um2,4148.87
-sd_top,core_area_um2,206088
-sd_top,die_area_um2,209095
+sd_top,cell_area_um2,3228.93
+sd_top,core_area_um2,211364
+sd_top,die_area_um2,214381
 sd_top,excepted_endpoints,408
 sd_top,exceptions,8
-sd_top,hold_slack_ns,0.012334
+sd_top,hold_slack_ns,0.013098
 sd_top,max_delays_ns,0.943
 sd_top,period_ns,0.943
-sd_top,power_mw,519.433
-sd_top,setup_slack_ns,0.030007
-sd_top,synth_cells,10049
+sd_top,power_mw,515.681
+sd_top,setup_slack_ns,0.02246
+sd_top,synth_cells,10039
 sd_top,throughput_mvectors_per_s,151.429
 sd_top,timed_endpoints,23866
-sd_top,wire_length_um,629038
+sd_top,wire_length_um,606145

@@ -207,3 +207,51 @@ clock skew, port skew          37.0 ps, 16.7 ps        port 47.2 ps
 clock slew at TT               32.8 ps                 60 ps
 cell area, placed cells        4,149 um2, 30,914
 =============================  ======================  ==============
+
+7. Recorded run of release 1.1
+==============================
+
+``signoff run signoff/sd_top.toml -j 8 --record`` on the routed top of the
+build of commit 1738393, after the tile's own recorded run of release 1.1
+(``tile_signoff.rst``, section 6), ended SIGNOFF PASS with 29 checks and
+renewed the top's rows of ``runs/signoff.csv``. This top has its scan chains
+in clock-tree order, its repeaters by plan with the crosstalk cures off, and
+bands of 18.36 and 12.96 um with M6 pairs every 5.67 um
+(``area_power_recovery.rst``). The grid and drop checks ran on the moved
+grid.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 898 s
+    PASS  grid         7 of 7 items passed, 2478 s
+    PASS  slack        36 of 36 items passed, 4862 s
+    PASS  ir           2 of 2 items passed, 5257 s
+    PASS  drc          3 of 3 items passed, 6879 s
+            note: the deck ran on 443 of the die's 2214 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table gives its main figures beside those of section 6.
+
+=============================  ======================  ======================
+Figure                         Release 1.0 (sec. 6)    Release 1.1
+=============================  ======================  ======================
+setup slack, SS / TT / FF      +30.0 / +173.3 /        +22.5 / +173.1 /
+                               +251.0 ps               +249.8 ps
+hold slack, SS / TT / FF       +34.3 / +19.7 /         +34.0 / +21.2 /
+                               +12.3 ps                +13.1 ps
+static IR drop                 0.56% VDD, 0.60% VSS    0.56% VDD, 0.59% VSS
+power at the workload          519.4 mW                515.7 mW
+of it the tiles, the top's     512.6, 6.8 mW           509.5, 6.2 mW
+own cells
+clock latency, SS (mean)       812 ps                  818 ps
+clock skew, port skew          37.0 ps, 16.7 ps        30.7 ps, 20.4 ps
+clock slew at TT               32.8 ps                 34.6 ps
+cell area, placed cells        4,149 um2, 30,914       3,229 um2, 19,757
+signal wire length             629,038 um              606,145 um
+die                            1,223.42 x 170.91 um    1,223.42 x 175.23 um
+mutants caught, control        30 of 30, 19 of 20      30 of 30, 19 of 20
+=============================  ======================  ======================
+
+The survivor is mutant 104, argued unobservable in ``signoff/pending``.
