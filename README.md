@@ -12,47 +12,71 @@ list at 1.06 GHz (943 ps) at the SS corner.
 
 ![Routed top level](runs/sd_top_small.png)
 
+## Release 1.1
+
+Release 1.1 recovers area and power from release 1.0 without giving any
+sign-off figure away (`runs/area_power_recovery.rst`). The function, the RTL
+and the testbenches are unchanged; the testbenches and their cases are
+under the lock.
+
+- Scan chains follow the clock tree: they are stitched by clock gate after
+  placement and again by leaf buffer once the tree is built, so a shift path
+  rarely crosses between clock branches. The tile's hold margin is derived
+  (14 ps). Hold buffers fall from 5,475 to 1,200 per tile and from 10,320 to
+  2,287 at the top, 54,120 to 11,887 over the detector.
+- The top's repeaters follow a plan (172 um spacing, slew and capacitance
+  margins of a tenth), and the layout tool's crosstalk cures are off. The
+  repair after global routing adds 5 buffers where it added 7,285, and the
+  top has 3,245 BUF cells where it had 10,519. Crosstalk is not analysed by
+  the sign-off run, and no limit bounds it (specification, section 8.1).
+- The top's bands are derived from what they hold: the south band is
+  18.36 um and the north band 12.96 um, and the die is 1,223.42 x 175.23 um
+  (4.32 um taller). Global-route overflow falls from 1,525 tracks to 8.
+
+The release candidate is the commit that records the top's release 1.1
+run in `runs/signoff.csv`; its clean release run is recorded in
+`runs/release_1_1.rst` once it has run.
+
 ## Release 1.0
 
-Release 1.0 is commit e65f1f3. On that commit `make signoff
-SIGNOFF_ARGS=--release` ran from a clean checkout with an empty build folder.
-It rebuilt both levels to GDS, wrote the hand-off set, and ended SIGNOFF PASS
-at `sd_tile` and at `sd_top` at the release bars, with every own step
-passing (`runs/release_1_0.rst`). The design is signed off at that commit.
-Later commits add documents, run records and the port-timing report, and
-leave the design, its constraints and its flow as released.
+Release 1.0 is commit e65f1f3 (tag `release-1.0`). On that commit `make
+signoff SIGNOFF_ARGS=--release` ran from a clean checkout with an empty
+build folder and ended SIGNOFF PASS at `sd_tile` and `sd_top` at the release
+bars, with every own step passing (`runs/release_1_0.rst`). To rebuild it,
+check out e65f1f3 into a new folder, give it an empty `build/`, and run the
+same command; everything it needs is in that commit.
 
-The release does not cover the following. The DRC deck ran on a sample of
-windows at each level (45 of 225 in the tile, 443 of 2,214 in the top). The
-SRAM macros have typical views only, so the power and drop figures are
-estimates. ASAP7 has no LVS deck, so LVS traced metal and vias to the
-cells' pins. Two findings of the closure work stay open (below).
+Neither release covers the following. The DRC deck runs on a sample of
+windows at each level. The SRAM macros have typical views only, so the power
+and drop figures are estimates. ASAP7 has no LVS deck, so LVS traces metal
+and vias to the cells' pins. Crosstalk is not analysed.
 
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-results. All figures come from one `make signoff` on the release commit
-e65f1f3, run from a clean checkout with an empty build folder and both
-sign-off runs at the release bars (`runs/release_1_0.rst`).
+results of release 1.1. The sign-off figures come from the recorded sign-off
+runs of both levels (`runs/tile_signoff.rst` and `runs/top_signoff.rst`,
+the release 1.1 sections), the flat timing from the hand-off set of the
+build of commit 1738393.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +33.2 ps, hold +13.3 ps; top setup +30.0 ps, hold +12.3 ps | sign-off slack, every mode and corner |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; top setup +22.5 ps, hold +13.1 ps | sign-off slack, every mode and corner |
 | Fabric clock | 2.5 ns | met, in the top's slack check | sign-off slack |
 | Uncertainty | setup 28 ps, hold 8 ps | applied in both modes | constraints |
 | Vectors per tile | one per 56 cycles | 56 | `bench_tile_interval_cycles`, tile and top benches |
 | Throughput | 144 M vectors/s | 151.4 M vectors/s | 8 x 1,060 / 56 |
 | Tile latency | at most 128 cycles | 127, fixed | `bench_tile_latency_cycles` |
-| Core clock skew across the hierarchy | 100 ps | 69.0 ps at SS, 54.0 ps at FF | flat timing of the hand-off set |
-| Flat timing across the hierarchy | 0 | setup +28.0 ps at SS, hold +12.5 ps at FF | flat timing of the hand-off set |
-| Tile utilisation | 53% | 53.1% routed | tile sign-off, `runs/figure_sources.rst` |
+| Core clock skew across the hierarchy | 100 ps | 66.6 ps at SS, 51.0 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
+| Flat timing across the hierarchy | 0 | setup +23.1 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
+| Tile utilisation | 53% | 51.8% routed | tile sign-off |
 | Tile outline (locked goal) | at most 20,094 um2 | 20,093 um2 (141.75 x 141.75 um) | tile sign-off |
 | Channels between tiles | at most 10 um | 8.15 um | floorplan check |
 | SLVT share per level | at most 25% | tile 0.3%, top 0% | `scripts/slvt_share.py`, final netlists |
-| Banned instances | none | none in the 17 netlists from synthesis to route | `runs/cell_list_report.txt` |
+| Banned instances | none | none in the 17 netlists from synthesis to route | cell-list report of the hand-off |
 | Static IR drop, tile | 2.0% of the 3% | 0.87% | tile sign-off (typical SRAM views: estimate) |
-| Static IR drop, top | 1.0% of the 3% | 0.56% VDD, 0.60% VSS | top sign-off (estimate) |
-| Power at the workload | none | 519.4 mW (tiles 64.07 mW each) | top sign-off, TT (estimate) |
+| Static IR drop, top | 1.0% of the 3% | 0.56% VDD, 0.59% VSS | top sign-off (estimate) |
+| Power at the workload | none | 515.7 mW (tiles 63.68 mW each) | top sign-off, TT (estimate) |
 
 ## Size
 
@@ -60,21 +84,20 @@ The specification estimates about 228,000 placed instances for the whole
 detector, from about 27,000 cells a tile and 12,000 for the top. The first
 synthesis corrected the tile to about 45,000 cells (specification, section
 6.1), which makes about 372,000 planned. The following table gives the
-placed instances of the release run, counted in the routed DEFs (standard
-cells, tap cells and macros, without fillers).
+placed instances, counted in the routed DEFs (standard cells, tap cells and
+macros, without fillers), of release 1.0 and of the build of commit
+1738393.
 
-| Level | Planned | Synthesized cells | Placed instances | Of which buffers and hold buffers |
-|---|---|---|---|---|
-| `sd_tile`, each | 27,000 (corrected to 45,000) | 44,965 | 55,786 (53,644 cells, 2,136 taps, 6 SRAMs) | 2,215 and 5,475 |
-| `sd_top` | 12,000 | 10,049 | 35,534 (30,914 cells, 4,620 taps) | 10,519 and 10,320 |
-| whole detector | 228,000 (corrected 372,000) | 369,769 | 481,822 | 28,239 and 54,120 |
+| Level | Planned | Synthesized cells | Placed, 1.0 | Placed, 1.1 | BUF and hold buffers, 1.0 | BUF and hold buffers, 1.1 |
+|---|---|---|---|---|---|---|
+| `sd_tile`, each | 27,000 (corrected to 45,000) | 44,965 | 55,786 | 51,484 (49,342 cells, 2,136 taps, 6 SRAMs) | 2,215 and 5,475 | 2,070 and 1,200 |
+| `sd_top` | 12,000 | 10,049 | 35,534 | 24,793 (19,757 cells, 5,036 taps) | 10,519 and 10,320 | 3,245 and 2,287 |
+| whole detector | 228,000 (corrected 372,000) | 369,769 | 481,822 | 436,665 | 28,239 and 54,120 | 19,805 and 11,887 |
 
-The top's 10,519 buffers are mostly the repeaters of the repair after global
-routing (7,285 inserted, 2,339 of them removed again by timing repair) and
-its clock tree. Many of its 10,320 hold buffers stand on scan shift paths, where
-chains stitched by location cross the gated clock branches of the output
-FIFO (`runs/top_bus_plan.rst`, section 4). The sign-off's own count of logic
-cells over all levels (`all_levels_cells`) is 369,100.
+Most hold buffers left at the top end at a data input: on the stream inputs,
+whose registers are clocked later than the mean arrival that the port
+budgets count from, and on the collection bus from the tiles
+(`runs/area_power_recovery.rst`, section 3).
 
 ## Status
 
@@ -85,27 +108,25 @@ Closed:
   configuration and scan chains, in `doc/`.
 - Bit-exact model and its cases; RTL of both levels at full size; both
   testbenches pass on the RTL and on the netlists, with coverage and mutants
-  within the sign-off bars. The status refresh time is specified and held
-  by the top bench (`runs/top_status_refresh.rst`).
+  within the sign-off bars. The testbenches and cases are locked.
 - Both levels synthesized with the approved cell list, placed, clock-tree
-  built, routed and streamed to GDS at 943 ps, scan chains stitched and
-  shifted in simulation on the routed netlists. The tile's outline is the
-  fixed freeze figure of 141.75 x 141.75 um.
-- Both levels recorded (`runs/signoff.csv`) and signed off in one clean
-  `make signoff` at the release bars. The routed tile is proved equal to the
-  RTL by the project's own equivalence step (`runs/tile_rtl_proof.rst`).
+  built, routed and streamed to GDS at 943 ps, scan chains stitched in
+  clock-tree order and shifted in simulation on the routed netlists. The
+  tile's outline is the fixed freeze figure of 141.75 x 141.75 um.
+- Release 1.0 signed off in one clean `make signoff` at the release bars.
+- Release 1.1's hold-buffer and repeater targets (at most 1,500 hold buffers
+  per tile, 3,000 at the top, 1,500 repair buffers after global routing).
 - Hand-off set with stand-alone SDC, a manifest and the cell-list report
-  (`make handoff`; the last report is `runs/cell_list_report.txt`).
-- CI in three lanes: 14 of 14 steps in 22 minutes on 6 cores of a loaded
-  machine (`runs/ci_lanes.rst`).
+  (`make handoff`).
+- CI in three lanes (`runs/ci_lanes.rst`).
 
 Open:
 
-- The top's global routing ends over the router's reserve (1,525 tracks on
-  1,505 edges in the south band), though detailed routing is clean, and its
-  repair after global routing adds 7,285 buffers. A study on the branch
-  `study/top-bus-plan` clears the south band but leaves 8 tracks in the
-  north band and 6,933 buffers (`runs/top_bus_plan.rst`).
+- The top's global routing ends 8 tracks over the router's reserve on 8
+  gcell edges, each one track, in the south band beside the output FIFO;
+  detailed routing is clean. Nine attempts are recorded
+  (`runs/area_power_recovery.rst`, section 5).
+- Release 1.1's clean release run (`runs/release_1_1.rst`).
 - Five surviving mutants (tile 16, 94, 103, 105, top 104) are argued
   unobservable in `signoff/pending`; the bars are met.
 - The power and drop figures rest on typical-only SRAM views (estimates).
@@ -133,7 +154,8 @@ lanes side by side (`CI_JOBS` cores, default `nproc`). `.ci/run` calls it.
 hand-off set, runs both whole sign-offs one after the other and then the
 project's own checks on the routed levels: flat timing at SS and FF, the
 routed tile's equivalence with the RTL, the floorplan checks, scan shift and
-reset unknowns on the routed netlists, banned cells and the SLVT share.
+reset unknowns on the routed netlists, banned cells, the SLVT share, and the
+hold buffers of both routed netlists by where they end.
 `make signoff SIGNOFF_ARGS=--release` holds both sign-offs to the release
 bars.
 
@@ -142,7 +164,9 @@ Other targets: `make place`, `make route`, `make final` (both levels),
 stand-alone SDC for `func` and `shift`, the cell list and its report, and a
 manifest, in `build/handoff/`), `make cell-report-record`, `make scan-shift`,
 `make xprop`, `make equiv-final`, `make ir-study` (the top grid's drop with
-two solvers), `make cases` (regenerates `tests/cases/` from the model).
+two solvers), `make hold-report` (hold buffers by end), `make band-report`
+(what the top's bands hold), `make port-timing`, `make cases` (regenerates
+`tests/cases/` from the model).
 
 `build/` is not committed. It may be a link to a cache folder.
 
