@@ -20,10 +20,11 @@ one per 160 MHz radio. Each is a separate instance with its own clocks,
 resets and register file, and every figure in these notes holds for either
 instance.
 
-These notes give the figures of the build of commit 1738393, the candidate
-for release 1.1. Each section names the file or run that gives its figures.
-Figures that this build does not yet renew are marked as those of release
-1.0 (commit e65f1f3).
+These notes give the figures of release 1.1 (commit bfaeb69). Its release
+run rebuilt the same routed netlists and DEFs, byte for byte, as the build
+of commit 1738393 that most sections name, and its sign-off runs give the
+drop, power and slack figures. Each section names the file or run that gives
+its figures.
 
 The following table gives the outlines. They are read from the hand-off LEF
 abstracts and the routed DEFs of the build of commit 1738393.
@@ -226,24 +227,22 @@ figures and must be budgeted by the SoC.
 
 The 3% static-drop limit of each rail is shared between the levels, since
 their drops add. The following table gives the shares, with the drop found
-by the sign-off runs of release 1.0 (commit e65f1f3). These drops stand
-until the sign-off runs of release 1.1 are recorded at both levels, and they
-do not yet reflect the top's taller die and new M6 pitch.
+by the sign-off runs of the release run of release 1.1 (commit bfaeb69), on
+the top's taller die and its M6 pairs every 5.67 um.
 
 =========  =====  ==========  =============================
-Level      Share  At 0.70 V   Drop at release 1.0 sign-off
+Level      Share  At 0.70 V   Drop at release 1.1 sign-off
 =========  =====  ==========  =============================
 tile       2.0%   14 mV       0.87% VDD, 0.87% VSS (6.1 mV)
-top        1.0%   7 mV        0.56% VDD, 0.60% VSS (4.2 mV)
+top        1.0%   7 mV        0.56% VDD, 0.59% VSS (4.2 mV)
 in all     3.0%   21 mV
 =========  =====  ==========  =============================
 
 For the drop analysis each channel-store macro takes 2.0 mW and each path
 macro 1.5 mW, and each tile is loaded with the power of its own sign-off run,
-about 64 mW with its SRAMs. The detector takes about 520 mW in all
-(specification, section 7). These power figures are also release 1.0's
-(commit e65f1f3) until the sign-off runs of release 1.1 are recorded at both
-levels.
+63.7 mW with its SRAMs in release 1.1. The detector takes 515.7 mW in all
+at the workload (specification, section 7), 6.2 mW of it in the top's own
+cells.
 
 4. Clocks
 =========
@@ -370,13 +369,11 @@ scan_out                 out  both      shift  424 ps,     +9,253.9 ps  +98.3 ps
 ``core_rst_n``           in   none      func   943 ps      +547.9 ps    not checked
 =======================  ===  ========  =====  ==========  ===========  ==========
 
-At the top's sign-off of release 1.0 (commit e65f1f3), the worst functional
-setup slack was +30.0 ps (a tile output into the collection bus), and the
-worst hold slack +12.3 ps (a scan shift path of the broadcast bus), both
-inside the top. These stay release 1.0's figures until the top's sign-off
-run of release 1.1 is recorded. In the flat timing of the build of commit
-1738393 (section 4.2), the worst setup path at SS is the one from
-``llr_ready`` into the merge's output FIFO, at +23.1 ps.
+At the top's sign-off in the release run of release 1.1 (commit bfaeb69),
+the worst functional setup slack is +22.5 ps at SS, from ``llr_ready`` into
+the merge's output FIFO, and the worst hold slack +13.1 ps at FF, a scan
+shift path of the broadcast bus. The flat timing of the same build
+(section 4.2) gives +23.1 ps on the same setup path.
 
 ``core_rst_n`` is asynchronous. Its path from the pin to the synchroniser is
 bounded to one core period, counted from the pin with no clock latency, in

@@ -632,13 +632,13 @@ The core clock skew is the spread of the late rising arrivals of
 top with its eight routed tiles and their parasitics) at one corner, without
 derates. It is measured at SS and FF by the flat timing step of
 ``make signoff`` (``scripts/flat_timing.tcl``), which takes the derates off
-before it reads the arrivals. The timing tool's own skew report is printed
-beside it: it takes the worst pair of launching and capturing pins with the
-5% derates (late at the launch, early at the capture), adds the 28 ps of
-setup uncertainty and takes back the common path, and it counts clock-gate
-pins as sinks, so it reads far more (196.2 ps against 66.6 ps at SS in
-release 1.1, ``runs/release_1_1.rst``). It is not the figure that the
-100 ps bound holds.
+before it reads the arrivals. The flat run also prints the timing tool's
+own reports, which count the 5% derates. Its clock latency report takes the
+earliest early arrival and the latest late arrival (178.7 ps at SS in release
+1.1, from a tile register at 695.1 ps to a path SRAM's read clock at
+873.8 ps), and its skew report takes the worst launching and capturing pair
+with the 28 ps setup uncertainty, clock-gate pins included (196.2 ps at SS).
+Neither is the figure that the 100 ps bound holds (``runs/release_1_1.rst``).
 
 No flop has an asynchronous reset, since ASAP7 scan flops have no reset pin.
 Control flops have a synchronous reset, and data registers that are always

@@ -42,7 +42,7 @@ puts on the top's ports are HB cells too and count as elsewhere.
 "Before" is release 1.0: the counts from a clean rebuild of commit e65f1f3
 on this machine (identical cell counts to the release run), and the
 sign-off figures from the release run (``release_1_0.rst``). "After" is
-the build of commit 1738393 for the counts and the recorded sign-off runs of release 1.1 for the sign-off figures; the release run of ``release_1_1.rst`` repeats both.
+the release run of commit bfaeb69 (``release_1_1.rst``), whose netlists equal those of the build of commit 1738393 and whose sign-off figures equal those of the recorded runs.
 
 =============================  ==============  ==============  ==============  ==============
 Figure                         Tile, 1.0       Tile, 1.1       Top, 1.0        Top, 1.1

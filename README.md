@@ -33,13 +33,19 @@ under the lock.
   18.36 um and the north band 12.96 um, and the die is 1,223.42 x 175.23 um
   (4.32 um taller). Global-route overflow falls from 1,525 tracks to 8.
 
-The release candidate is the commit that records the top's release 1.1
-run in `runs/signoff.csv`; its clean release run is recorded in
-`runs/release_1_1.rst` once it has run.
+Release 1.1 is commit bfaeb69. On that commit `make signoff
+SIGNOFF_ARGS=--release` ran from a clean checkout with an empty build folder
+in 140 minutes and ended SIGNOFF PASS at `sd_tile` (28 checks) and at
+`sd_top` (29 checks) at the release bars, the record check passing at both,
+with every own step passing (`runs/release_1_1.rst`). Its routed netlists
+equal those of the recorded runs byte for byte. The checkout stood outside
+the workspace, so the lock check was not applicable there; on the same
+commit in the workspace it passed at both levels. Later commits change only
+documents and run records.
 
 ## Release 1.0
 
-Release 1.0 is commit e65f1f3 (tag `release-1.0`). On that commit `make
+Release 1.0 is commit e65f1f3. On that commit `make
 signoff SIGNOFF_ARGS=--release` ran from a clean checkout with an empty
 build folder and ended SIGNOFF PASS at `sd_tile` and `sd_top` at the release
 bars, with every own step passing (`runs/release_1_0.rst`). To rebuild it,
@@ -54,10 +60,8 @@ and vias to the cells' pins. Crosstalk is not analysed.
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-results of release 1.1. The sign-off figures come from the recorded sign-off
-runs of both levels (`runs/tile_signoff.rst` and `runs/top_signoff.rst`,
-the release 1.1 sections), the flat timing from the hand-off set of the
-build of commit 1738393.
+results of release 1.1. All figures come from the release run of commit
+bfaeb69 (`runs/release_1_1.rst`), which repeats those of the recorded runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -69,7 +73,7 @@ build of commit 1738393.
 | Tile latency | at most 128 cycles | 127, fixed | `bench_tile_latency_cycles` |
 | Core clock skew across the hierarchy | 100 ps | 66.6 ps at SS, 51.0 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
 | Flat timing across the hierarchy | 0 | setup +23.1 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
-| Tile utilisation | 53% | 51.8% routed | tile sign-off |
+| Tile utilisation | 53% (outline fixed at RTL freeze) | 51.8% routed, outline unchanged | tile sign-off; floorplan check band 45 to 60% |
 | Tile outline (locked goal) | at most 20,094 um2 | 20,093 um2 (141.75 x 141.75 um) | tile sign-off |
 | Channels between tiles | at most 10 um | 8.15 um | floorplan check |
 | SLVT share per level | at most 25% | tile 0.3%, top 0% | `scripts/slvt_share.py`, final netlists |
@@ -113,7 +117,8 @@ Closed:
   built, routed and streamed to GDS at 943 ps, scan chains stitched in
   clock-tree order and shifted in simulation on the routed netlists. The
   tile's outline is the fixed freeze figure of 141.75 x 141.75 um.
-- Release 1.0 signed off in one clean `make signoff` at the release bars.
+- Release 1.0 and release 1.1 each signed off in one clean `make signoff`
+  at the release bars.
 - Release 1.1's hold-buffer and repeater targets (at most 1,500 hold buffers
   per tile, 3,000 at the top, 1,500 repair buffers after global routing).
 - Hand-off set with stand-alone SDC, a manifest and the cell-list report
@@ -126,7 +131,6 @@ Open:
   gcell edges, each one track, in the south band beside the output FIFO;
   detailed routing is clean. Nine attempts are recorded
   (`runs/area_power_recovery.rst`, section 5).
-- Release 1.1's clean release run (`runs/release_1_1.rst`).
 - Five surviving mutants (tile 16, 94, 103, 105, top 104) are argued
   unobservable in `signoff/pending`; the bars are met.
 - The power and drop figures rest on typical-only SRAM views (estimates).
