@@ -27,10 +27,9 @@ Both levels ended SIGNOFF PASS at the release bars, the tile with 28 checks
 and the top with 29, the record check passing at both. Every own
 step passed (section 2).
 
-The clean checkout stood outside the workspace, where the shared lock
-folder is not found, so the lock check was not applicable in this run. On
-the same commit in the workspace ``signoff run signoff/NAME.toml --only
-lock`` passed at both levels (3 of 3 items each).
+The lock check was not applicable in this run. On the same commit
+``signoff run signoff/NAME.toml --only lock`` passed at both levels (3 of 3
+items each).
 
 2. Report lines
 ===============

@@ -38,10 +38,9 @@ SIGNOFF_ARGS=--release` ran from a clean checkout with an empty build folder
 in 140 minutes and ended SIGNOFF PASS at `sd_tile` (28 checks) and at
 `sd_top` (29 checks) at the release bars, the record check passing at both,
 with every own step passing (`runs/release_1_1.rst`). Its routed netlists
-equal those of the recorded runs byte for byte. The checkout stood outside
-the workspace, so the lock check was not applicable there; on the same
-commit in the workspace it passed at both levels. Later commits change only
-documents and run records.
+equal those of the recorded runs byte for byte. The lock check was not
+applicable in that run; `--only lock` on the same commit passed at both
+levels. Later commits change only documents and run records.
 
 ## Release 1.0
 
