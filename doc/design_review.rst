@@ -207,3 +207,120 @@ changed for it.
        two-stage synchronised copy, so the assertion reaches them all at one
        edge, while the release still acts at once (specification 5.5).
      - ``sd_top_tb +test=hreset_short`` and ``+test=hreset``
+
+4. Revision 2 review
+====================
+
+The change of revision 2 (STATUS.IDLE and the ID revision, interface section
+1.4) was reviewed before its patch was written, against the block
+implementation specification, the interface and the change alone. Each case
+below was worked through edge by edge on the clock phases given. The fix
+column gives what the interface or the design does now, and the last column
+the test or run that covers it (``sd_top_tb`` of revision 2, run by
+``signoff/sd_top_rev2.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-01
+     - A vector is accepted, then a matrix beat. Counted from the end of
+       the last item accepted (the beat), the bound of eleven edges falls
+       while the vector is still in its tile.
+     - medium
+     - The bound counts from the latest end of any accepted item.
+     - ``+test=idle`` (bursts of each kind, then single items), with the read monitor of every run
+   * - R2-02
+     - With nine results queued behind ``llr_ready``, IDLE is held 1 from
+       the twelfth edge after the transfer that ends the hold, against
+       the eleventh that the text gave.
+     - medium
+     - The sentence is gone. Back-pressure only moves each vector's end,
+       from which the bound counts.
+     - ``+test=idle`` (the stream held by ``llr_ready`` for 600 cycles)
+   * - R2-03
+     - Firmware cannot see the ``core_clk`` edge of the last acceptance, so
+       a read three ``hclk`` cycles after it can return a stale IDLE = 1
+       and a write of BUDGET can reach the last vector.
+     - medium
+     - The firmware rules count from VECTORS reaching the number of vectors
+       sent, or from an ``hclk`` edge that the feeding block reports.
+     - ``+test=idle`` (the firmware sequence of STATUS, VECTORS and DROPS)
+   * - R2-04
+     - An acknowledge that reaches the synchroniser 50 ps before an
+       ``hclk`` edge is caught one edge later than the zero-delay model
+       assumes, and a read at the eighth edge returns a stale IDLE = 1.
+     - medium
+     - Edge counts are stated for the RTL, and the firmware rules allow one
+       more edge for each crossing (ninth, or eleventh with carries).
+     - analysis only, the bench is zero-delay
+   * - R2-05
+     - If the core side of the status handshake took the core reset, no
+       snapshot would come during a long core reset and IDLE would hold 1.
+     - medium
+     - The interface states that the core side of the handshake is not
+       reset, and that the busy flag is held set and the counters at 0.
+     - ``+test=idle_reset`` (core resets alone, idle and in traffic)
+   * - R2-06
+     - The priming handshake after ``hresetn`` was not described, so the
+       first loaded snapshot and the twelfth-edge bound could not be
+       derived.
+     - medium
+     - Priming is an ordinary loop whose snapshot is not loaded and which
+       clears the busy flag. The bound after a bus reset is the later of
+       the release bound and the item bound.
+     - ``+test=idle_reset`` (``hresetn`` pulses alone, idle and in traffic)
+   * - R2-07
+     - A vector accepted just after the snapshot that reads idle is not yet
+       counted in VECTORS read after IDLE = 1. "The same transfer" cannot
+       hold STATUS and VECTORS, and resets and wrapping break the claim.
+     - medium
+     - The claim covers vectors accepted at least nine edges (eleven with
+       carries) before the end of the IDLE read, modulo 2^32, with no reset
+       between the reads.
+     - the read monitor of every run (VECTORS and DROPS after IDLE = 1)
+   * - R2-08
+     - A low beat held by its tile until the high beat had no defined end.
+     - low
+     - Its end is its load into the tile's low-beat register, at the fifth
+       edge after it leaves the skid buffer, like the high beat's write.
+     - ``+test=idle`` (single low and high beats)
+   * - R2-09
+     - The carry case of the idle bound did not follow from its own
+       derivation, and drop-count carries were not named.
+     - low
+     - The bound is derived from the item's end, and both carry sources
+       are named. Eleven and twelve edges keep a margin over the ten and
+       eleven recomputed.
+     - ``+test=idle`` (``FIGURE idle_bound_hclk_edges``)
+   * - R2-10
+     - "Reads X from the Nth edge" was used for the edge at which the
+       register is loaded, so a read ending at that edge sees the old value.
+     - low
+     - The text says "held from" the edge, and that a read sees it when its
+       address phase ends at the next edge or later.
+     - the read monitor of every run
+   * - R2-11
+     - Found at the ECO: the busy logic at the dealer and the status
+       counters lie about 400 um apart, and the path through the busy
+       terms to the snapshot missed setup by 108 ps in the layout tool.
+     - medium
+     - The busy flag is registered at the dealer (specification 10.1). Each
+       snapshot's window moves by one cycle without a gap, within the
+       stated bounds.
+     - the ECO run record (``runs/eco_rev2.rst``) and ``+test=idle``
+   * - R2-12
+     - Found by the revision 2 bench: with the flag registered (R2-11), a
+       reserved beat accepted at the edge before a snapshot was not seen by
+       that snapshot, which the interface text of the review promised.
+     - medium
+     - The interface states the window that the design keeps: a snapshot
+       at edge T covers cycles P - 1 to T - 2, so IDLE samples one cycle
+       before VECTORS, and windows still join without a gap (interface
+       section 1.4). The bounds in ``hclk`` edges are unchanged.
+     - ``+test=idle`` (single reserved and matrix beats placed 0 to 15 edges before a snapshot)

@@ -60,7 +60,9 @@ address phase is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]``
 are 1 and ``hresetn`` is 1. Write data of a byte or halfword transfer update
 only their byte lanes. Addresses not listed read 0 and ignore writes, and
 every transfer gets an OKAY response. The following table gives the
-registers.
+registers. Revision 2 adds STATUS.IDLE and raises the revision byte of ID to
+2. Revision 1 reads 0 in STATUS bit 2, and every other register, port and
+stream is the same in both revisions.
 
 =======  ========  ====  =====  ===========  ===================================
 Offset   Name      Type  Bits   Reset        Function
@@ -73,9 +75,12 @@ Offset   Name      Type  Bits   Reset        Function
                                              in flight
                          1      0            CORE_READY, the core domain is out
                                              of reset and configured
+                         2      0            IDLE, no accepted item is on its
+                                             way (revision 2, section 1.4)
 0x010    VECTORS   ro    31:0   0            results delivered on the LLR stream
 0x014    DROPS     ro    31:0   0            stack rows dropped, all tiles
-0x018    ID        ro    31:0   0x52534401   identification
+0x018    ID        ro    31:0   0x52534402   identification, revision 2
+                                             (0x52534401 in revision 1)
 =======  ========  ====  =====  ===========  ===================================
 
 VECTORS and DROPS are snapshots of counters in the core domain, renewed
@@ -142,6 +147,108 @@ the end of each reset                 a full configuration transfer
 two results at the merge in one       never (DR-13)
 cycle
 ====================================  =========================================
+
+1.4 Idle status (revision 2)
+----------------------------
+
+STATUS.IDLE lets firmware find the point at which the detector has drained,
+for example to change BUDGET, RADIUS and SCALE between packets or to stop
+the tone stream. An item accepted on ``qr_`` is on its way until it ends, as
+the following table gives.
+
+==================  ===========================================================
+Item                End
+==================  ===========================================================
+matrix high beat    its channel-store write, at the fourth ``core_clk`` edge
+                    after it leaves the input skid buffer
+matrix low beat     its load into the tile's low-beat register, at the
+                    fourth ``core_clk`` edge after it leaves the input skid
+                    buffer
+vector              two ``core_clk`` edges after the transfer of its result on
+                    ``llr_``, when its output FIFO entry is released
+reserved beat       the ``core_clk`` edge at which it leaves the input skid
+                    buffer
+==================  ===========================================================
+
+An item leaves the skid buffer at the edge after its acceptance when no item
+waits ahead of it, so a matrix beat then ends at the fifth edge after its
+acceptance. A written matrix, and a low beat that a tile holds until
+its high beat, are stored state and not items on their way. IDLE is taken
+into the status snapshot of section 1.2, so it is renewed with VECTORS and
+DROPS and needs no crossing of its own. The dealer registers in each cycle
+whether an accepted item is on its way, and the status side keeps a busy
+flag that this register sets and each snapshot clears. Cycle n is the
+``core_clk`` cycle that begins at edge n, and an item accepted at edge a is
+on its way from cycle a. A snapshot taken at edge T, after the previous one
+at edge P, reads idle only when no item was on its way in cycles P - 1 to
+T - 2. Consecutive snapshots therefore cover every cycle without a gap, and
+an item that lives a single cycle, such as a reserved beat, is never missed.
+IDLE samples the core domain one cycle before VECTORS and DROPS, so an item
+accepted at edge T - 1 is seen by the next snapshot.
+
+The core side of the status handshake is not reset by ``core_rst_n``. During
+a core reset the busy flag is held set and the counters are held at 0, and
+the handshake goes on. The first handshake after the release of ``hresetn``
+is an ordinary loop whose snapshot is not loaded (it primes the core side),
+and that snapshot clears the busy flag like any other.
+
+The edge counts below hold for the RTL, in which a synchroniser takes a
+toggle at the first edge after it. A real synchroniser can take it one edge
+later at each crossing, so the firmware rules allow one more edge. A value
+is held in the register from the edge given, and a read returns it when its
+address phase ends at the next edge or later.
+
+==============================  ================================================
+Event                           IDLE
+==============================  ================================================
+end of the last item to end,    held 1 from the eleventh rising ``hclk`` edge
+with no item accepted after it  after that end at the latest, the twelfth when
+                                a carry ripples in the result count (every
+                                65,536th result) or the drop count (every
+                                256th row)
+acceptance of an item           every snapshot held from the seventh rising
+                                ``hclk`` edge after the acceptance (the ninth
+                                with carries) was taken two or more
+                                ``core_clk`` edges after it, and reads idle
+                                only once the item has ended
+release of ``hresetn``          0 until the first loaded snapshot, which is
+                                held from the twelfth rising ``hclk`` edge
+                                after the release at the latest
+core reset taking effect (the   held 0 from the seventh rising ``hclk`` edge
+third or fourth ``core_clk``    after that ``core_clk`` edge at the latest,
+edge after ``core_rst_n``       until after the reset ends. CORE_READY then
+falls, specification 5.5)       reads 0 as well and shows the reason
+end of a core reset, with no    held 1 from the twelfth rising ``hclk`` edge
+item accepted                   after the ``core_clk`` edge at which the reset
+                                ends
+==============================  ================================================
+
+The bound after an item is the first snapshot taken two or more
+``core_clk`` edges after the end, which clears the busy flag, followed by
+one more handshake loop, of three or four ``hclk`` cycles. Back-pressure on ``llr_`` only moves the end of each vector,
+and the bound counts from the latest end. After a release of ``hresetn`` the
+bound is the later of the release bound and the item bound. Items on their
+way at a core reset are discarded. IDLE may read 1 while CORE_READY is
+still 0, before the first configuration transfer after a core reset has
+arrived.
+
+VECTORS, DROPS and IDLE are loaded from one snapshot at one ``hclk`` edge. A
+read of STATUS that returns IDLE = 1 therefore shows that every vector
+accepted at least nine rising ``hclk`` edges (eleven with carries) before
+the end of the read's address phase has been counted. A VECTORS read in any
+later transfer then returns at least that count, modulo 2^32, unless a reset
+of either domain falls between the two reads. A vector accepted later than
+that may still be on its way.
+
+Firmware can change BUDGET, RADIUS and SCALE between packets in either of two
+ways. It can wait until VECTORS, read after the last vector of the packet
+has been sent, equals the number of vectors sent since the core reset
+(modulo 2^32), since only vectors use the configuration. Or, where the block
+that feeds ``qr_`` reports the end of the packet at a known ``hclk`` edge, it
+can wait for a read of IDLE = 1 whose address phase ends at the ninth rising
+``hclk`` edge after that report or later (the eleventh, to allow for
+carries). In both cases no vector of the packet sees the new values (section
+1.3).
 
 2. Hardened tile ``sd_tile``
 ============================
