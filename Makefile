@@ -8,6 +8,8 @@ SHELL        := /bin/bash
 THREADS      ?= 4
 BUILD        := build
 LEVELS       := sd_tile sd_top
+CORNERS      := slow typical fast
+MODES        := func shift
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS
 
@@ -235,6 +237,110 @@ $(BUILD)/sd_tile/equiv_final/result.txt: $(BUILD)/sd_tile/6_final.v $(BUILD)/sd_
 equiv-final: $(BUILD)/sd_tile/equiv_final/result.txt
 
 # ----------------------------------------------------------------------------
+# Revision 2 of the top: functional ECO on the routed release 1.1 database
+# ----------------------------------------------------------------------------
+# rtl/, constraints/ and flow/sd_top/ still build release 1.1. The patch in
+# eco/ is applied to a copy of the RTL and testbench, the copy is synthesised
+# with the same script and cells, and flow/sd_top_rev2/ carries the changed
+# registers' cones into the routed top (specification, section 10).
+
+REV2        := $(BUILD)/sd_top_rev2
+REV2_SOURCE := $(BUILD)/eco/source
+REV2_PATCH  := eco/rev2.patch
+sd_top_rev2_RTL := $(addprefix $(REV2_SOURCE)/,$(sd_top_RTL))
+
+# Registers whose next state the patch changes only under rare inputs (a
+# read of one address), which the cone matching's random patterns miss
+REV2_CHANGED := u_ahb_registers.ahb_rdata[0] u_ahb_registers.ahb_rdata[1] u_ahb_registers.ahb_rdata[2]
+
+$(BUILD)/eco/stamps/source.md5: $(sd_top_RTL) $(wildcard rtl/models/*.sv) tb/sd_top_tb.sv $(REV2_PATCH)
+
+$(REV2_SOURCE)/applied: $(BUILD)/eco/stamps/source.md5
+	@echo "patch $(REV2_PATCH)"
+	@rm -rf $(REV2_SOURCE) && mkdir -p $(REV2_SOURCE)
+	@cp -r rtl tb $(REV2_SOURCE)/
+	@patch -p1 -s -d $(REV2_SOURCE) < $(REV2_PATCH)
+	@touch $@
+
+$(sd_top_rev2_RTL) $(REV2_SOURCE)/tb/sd_top_tb.sv: $(REV2_SOURCE)/applied
+
+$(REV2)/stamps/synth.md5: $(sd_top_RTL) $(REV2_PATCH) $(sd_top_LIBS) $(sd_top_LEFS) constraints/sd_top.sdc \
+    tools/synth.tcl $(CELL_LIST)
+
+$(REV2)/1_synth.v: $(REV2)/stamps/synth.md5 $(REV2_SOURCE)/applied
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis sd_top revision 2"
+	@rm -rf $(@D)/stages
+	@SYNTH_TOP=sd_top SYNTH_RTL="$(sd_top_rev2_RTL)" SYNTH_SDC=constraints/sd_top.sdc SYNTH_LIBS="$(sd_top_LIBS)" \
+	    SYNTH_LEFS="$(sd_top_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_CELLS=$(CELL_LIST) \
+	    SYNTH_BLACKBOX="$(sd_top_BLACKBOX)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages \
+	    SYNTH_REPORTS=$(@D)/reports SYNTH_THREADS=$(THREADS) \
+	    $(SYNTH_CMD) > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; false; }
+	$(call log_check,$(@D)/logs/synth.log,$(SYNTH_LOG_FAIL))
+
+# The cones to copy, by function against the frozen synthesis and layout
+$(REV2)/stamps/patch.md5: $(REV2)/1_synth.v $(BUILD)/sd_top/1_synth.v $(BUILD)/sd_top/6_final.v \
+    $(TILE_VIEWS)/sd_tile.lef scripts/eco_cones.py scripts/kit_cells.py
+
+$(REV2)/patch.tcl: $(REV2)/stamps/patch.md5
+	@echo "cones sd_top revision 2"
+	@python3 scripts/eco_cones.py --old $(BUILD)/sd_top/1_synth.v --new $(REV2)/1_synth.v \
+	    --layout $(BUILD)/sd_top/6_final.v --block-lef $(TILE_VIEWS)/sd_tile.lef \
+	    $(foreach register,$(REV2_CHANGED),--register '$(register)') --out $@ \
+	    > $(REV2)/logs/cones.log 2>&1 || { cat $(REV2)/logs/cones.log; rm -f $@; false; }
+
+# The ECO stage: patch, place, repair, route, fill, extract
+$(REV2)/stamps/eco.md5: $(REV2)/patch.tcl $(BUILD)/sd_top/6_final.odb $(BUILD)/sd_top/6_final_slow.spef \
+    $(BUILD)/sd_top/6_final_fast.spef $(sd_top_CORNER_LIBS) constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) \
+    flow/sd_top_rev2/functional_eco.tcl flow/sd_top/setup.tcl flow/sd_top/clock.tcl
+
+$(REV2)/6_final.odb: $(REV2)/stamps/eco.md5
+	@echo "layout sd_top revision 2 ECO"
+	@LEVEL=sd_top BUILD_DIR=$(REV2) FROZEN_DIR=$(BUILD)/sd_top CELL_LIST=$(CELL_LIST) \
+	    MACRO_PLACE_HALO="$(sd_top_HALO)" TILE_VIEWS=$(TILE_VIEWS) CORNERS="slow fast" \
+	    $(LAYOUT_CMD) flow/sd_top_rev2/functional_eco.tcl \
+	    > $(REV2)/logs/eco.log 2>&1 || { tail -20 $(REV2)/logs/eco.log; false; }
+	$(call log_check,$(REV2)/logs/eco.log,$(LAYOUT_LOG_FAIL))
+
+$(REV2)/6_final.def $(REV2)/6_final.v $(REV2)/6_final_slow.spef $(REV2)/6_final_fast.spef \
+    $(REV2)/6_final_typical.spef: $(REV2)/6_final.odb
+	@test -s $@
+
+$(REV2)/stamps/gds.md5: $(REV2)/6_final.def $(sd_top_GDS) $(sd_top_GDS_LEFS) flow/common/gds.py
+
+$(REV2)/6_final.gds: $(REV2)/stamps/gds.md5
+	@echo "gds sd_top revision 2"
+	@DEF_FILE=$(REV2)/6_final.def GDS_FILE=$@ DESIGN=sd_top LEFS="$(sd_top_GDS_LEFS)" \
+	    GDS_FILES="$(sd_top_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
+	    $(GDS_CMD) flow/common/gds.py > $(REV2)/logs/gds.log 2>&1 \
+	    || { tail -20 $(REV2)/logs/gds.log; rm -f $@; false; }
+
+# Views of the revision 2 top, one corner a run
+$(REV2)/stamps/views.md5: $(REV2)/6_final.odb $(REV2)/6_final_slow.spef \
+    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(foreach corner,$(CORNERS),$(TILE_VIEWS)/sd_tile_$(corner).lib) \
+    constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
+
+$(REV2)/views/sd_top_%.lib: $(REV2)/stamps/views.md5
+	@mkdir -p $(REV2)/logs
+	@echo "layout sd_top revision 2 views_$*"
+	@LEVEL=sd_top BUILD_DIR=$(REV2) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_top_HALO)" \
+	    TILE_VIEWS=$(TILE_VIEWS) CORNER=$* SDC_VIEWS=1 $(LAYOUT_CMD) flow/common/views.tcl \
+	    > $(REV2)/logs/views_$*.log 2>&1 || { tail -20 $(REV2)/logs/views_$*.log; false; }
+	$(call log_check,$(REV2)/logs/views_$*.log,$(LAYOUT_LOG_FAIL))
+
+$(REV2)/views/sd_top.lef: $(REV2)/views/sd_top_slow.lib
+
+.PHONY: rev2 rev2-source rev2-synth frozen-check
+rev2-source: $(REV2_SOURCE)/applied
+rev2-synth: $(REV2)/1_synth.v
+rev2: $(REV2)/6_final.gds $(foreach corner,$(CORNERS),$(REV2)/views/sd_top_$(corner).lib)
+
+# The tile and the pre-ECO top as make rebuilds them, against the routed
+# netlists and DEFs of release 1.1
+frozen-check: $(BUILD)/sd_tile/6_final.def $(BUILD)/sd_top/6_final.def
+	grep -v "^#" eco/release_1_1.md5 | md5sum --strict -c -
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -296,8 +402,6 @@ figures:
 # list with its reports, and a manifest of where each file came from.
 
 HANDOFF := $(BUILD)/handoff
-CORNERS := slow typical fast
-MODES   := func shift
 COMMIT   = $(shell git rev-parse --short=12 HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo -modified)
 
 $(BUILD)/sd_top/stamps/views.md5: $(BUILD)/sd_top/6_final.odb $(BUILD)/sd_top/6_final_slow.spef \
@@ -314,27 +418,36 @@ $(BUILD)/sd_top/views/sd_top.lef: $(BUILD)/sd_top/views/sd_top_slow.lib
 sd_tile_EXTRA_LIB_STEM :=
 sd_top_EXTRA_LIB_STEM  := $(TILE_VIEWS)/sd_tile
 
-$(HANDOFF)/%_func.sdc $(HANDOFF)/%_shift.sdc: $(BUILD)/%/6_final.v $(BUILD)/%/6_final_slow.spef \
-    $(foreach corner,$(CORNERS),$(TILE_VIEWS)/sd_tile_$(corner).lib) constraints/%.sdc scripts/handoff_sdc.tcl
+# $(1) level, $(2) its build folder
+define handoff_sdc
+$(HANDOFF)/$(1)_func.sdc $(HANDOFF)/$(1)_shift.sdc: $(2)/6_final.v $(2)/6_final_slow.spef \
+    $(foreach corner,$(CORNERS),$(TILE_VIEWS)/sd_tile_$(corner).lib) constraints/$(1).sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
-	$(foreach mode,$(MODES),DESIGN=$* MODE=$(mode) CONSTRAINTS=constraints/$*.sdc \
-	    NETLIST=$(BUILD)/$*/6_final.v SPEF_STEM=$(BUILD)/$*/6_final OUTPUT=$(HANDOFF)/$*_$(mode).sdc \
-	    EXTRA_LIB_STEM=$($*_EXTRA_LIB_STEM) \
+	$(foreach mode,$(MODES),DESIGN=$(1) MODE=$(mode) CONSTRAINTS=constraints/$(1).sdc \
+	    NETLIST=$(2)/6_final.v SPEF_STEM=$(2)/6_final OUTPUT=$(HANDOFF)/$(1)_$(mode).sdc \
+	    EXTRA_LIB_STEM=$($(1)_EXTRA_LIB_STEM) \
 	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
-	    > $(HANDOFF)/logs/$*_$(mode)_sdc.log 2>&1 || { tail -20 $(HANDOFF)/logs/$*_$(mode)_sdc.log; exit 1; };)
+	    > $(HANDOFF)/logs/$(1)_$(mode)_sdc.log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)_$(mode)_sdc.log; exit 1; };)
+endef
 
+# The hand-off carries the revision 2 top and the unchanged tile
+HANDOFF_SOURCE_sd_tile := $(BUILD)/sd_tile
+HANDOFF_SOURCE_sd_top  := $(REV2)
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc,$(level),$(HANDOFF_SOURCE_$(level)))))
+
+# $(1) level, $(2) its build folder
 define handoff_level
 	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1).gds
-	cp $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1).lef
-	cp $(BUILD)/$(1)/6_final.v $(HANDOFF)/$(1).v
-	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/views/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).lib;)
-	$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)_$(corner).spef;)
-	@{ printf '%-22s %-40s %s\n' $(1).gds $(BUILD)/$(1)/6_final.gds "$$(md5sum < $(HANDOFF)/$(1).gds | cut -c1-32)"; \
-	   printf '%-22s %-40s %s\n' $(1).lef $(BUILD)/$(1)/views/$(1).lef "$$(md5sum < $(HANDOFF)/$(1).lef | cut -c1-32)"; \
-	   printf '%-22s %-40s %s\n' $(1).v $(BUILD)/$(1)/6_final.v "$$(md5sum < $(HANDOFF)/$(1).v | cut -c1-32)"; \
-	   $(foreach corner,$(CORNERS),printf '%-22s %-40s %s\n' $(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).lib "$$(md5sum < $(HANDOFF)/$(1)_$(corner).lib | cut -c1-32)";) \
-	   $(foreach corner,$(CORNERS),printf '%-22s %-40s %s\n' $(1)_$(corner).spef $(BUILD)/$(1)/6_final_$(corner).spef "$$(md5sum < $(HANDOFF)/$(1)_$(corner).spef | cut -c1-32)";) \
+	cp $(2)/6_final.gds $(HANDOFF)/$(1).gds
+	cp $(2)/views/$(1).lef $(HANDOFF)/$(1).lef
+	cp $(2)/6_final.v $(HANDOFF)/$(1).v
+	$(foreach corner,$(CORNERS),cp $(2)/views/$(1)_$(corner).lib $(HANDOFF)/$(1)_$(corner).lib;)
+	$(foreach corner,$(CORNERS),cp $(2)/6_final_$(corner).spef $(HANDOFF)/$(1)_$(corner).spef;)
+	@{ printf '%-22s %-40s %s\n' $(1).gds $(2)/6_final.gds "$$(md5sum < $(HANDOFF)/$(1).gds | cut -c1-32)"; \
+	   printf '%-22s %-40s %s\n' $(1).lef $(2)/views/$(1).lef "$$(md5sum < $(HANDOFF)/$(1).lef | cut -c1-32)"; \
+	   printf '%-22s %-40s %s\n' $(1).v $(2)/6_final.v "$$(md5sum < $(HANDOFF)/$(1).v | cut -c1-32)"; \
+	   $(foreach corner,$(CORNERS),printf '%-22s %-40s %s\n' $(1)_$(corner).lib $(2)/views/$(1)_$(corner).lib "$$(md5sum < $(HANDOFF)/$(1)_$(corner).lib | cut -c1-32)";) \
+	   $(foreach corner,$(CORNERS),printf '%-22s %-40s %s\n' $(1)_$(corner).spef $(2)/6_final_$(corner).spef "$$(md5sum < $(HANDOFF)/$(1)_$(corner).spef | cut -c1-32)";) \
 	   $(foreach mode,$(MODES),printf '%-22s %-40s %s\n' $(1)_$(mode).sdc scripts/handoff_sdc.tcl "$$(md5sum < $(HANDOFF)/$(1)_$(mode).sdc | cut -c1-32)";) \
 	} >> $(HANDOFF)/MANIFEST.txt
 endef
@@ -370,15 +483,17 @@ cell-report-record: cell-report
 	   sed 1d $(CELL_REPORT)/banned_instances.txt; } > runs/cell_list_report.txt
 	@echo "wrote runs/cell_list_report.txt"
 
-handoff: $(BUILD)/sd_tile/6_final.gds $(BUILD)/sd_top/6_final.gds views \
-    $(foreach corner,$(CORNERS),$(BUILD)/sd_top/views/sd_top_$(corner).lib) $(BUILD)/sd_top/views/sd_top.lef \
+handoff: $(BUILD)/sd_tile/6_final.gds $(REV2)/6_final.gds views \
+    $(foreach corner,$(CORNERS),$(REV2)/views/sd_top_$(corner).lib) $(REV2)/views/sd_top.lef \
     $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 	@mkdir -p $(HANDOFF)
 	@{ echo "# MANIFEST.txt: written by the Makefile's handoff step"; \
 	   echo "# commit $(COMMIT), build folder $(realpath $(BUILD)), $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	   echo "# sd_top revision 2 (STATUS.IDLE, ID 0x52534402), an ECO on release 1.1's top;"; \
+	   echo "# sd_tile unchanged from release 1.1"; \
 	   printf '%-22s %-40s %s\n' "# file" "built as" "md5"; } > $(HANDOFF)/MANIFEST.txt
-	$(call handoff_level,sd_tile)
-	$(call handoff_level,sd_top)
+	$(call handoff_level,sd_tile,$(HANDOFF_SOURCE_sd_tile))
+	$(call handoff_level,sd_top,$(HANDOFF_SOURCE_sd_top))
 	$(MAKE) --no-print-directory cell-report
 	@ls -l $(HANDOFF)
 
@@ -394,7 +509,8 @@ endef
 NETLIST_STAGES := 1_synth 2_floorplan 2_pdn 3_place 4_cts 5_1_grt 5_2_route
 sd_tile_NETLIST_STAGES := $(NETLIST_STAGES) 6_final
 sd_top_NETLIST_STAGES  := $(NETLIST_STAGES) 5_3_eco 6_final
-NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,$($(level)_NETLIST_STAGES),$(BUILD)/$(level)/$(stage).v))
+NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,$($(level)_NETLIST_STAGES),$(BUILD)/$(level)/$(stage).v)) \
+    $(foreach stage,1_synth 7_eco 6_final,$(REV2)/$(stage).v)
 
 # Each check of the sign-off runs even when one before it failed; the target
 # fails at the end if any did
@@ -410,22 +526,25 @@ SIGNOFF_JOBS ?= $(shell nproc)
 # --release for the release run
 SIGNOFF_ARGS ?=
 
+# The pre-ECO top is not signed off again: frozen-check shows that make
+# rebuilt it byte for byte as release 1.1, which was signed off.
 signoff:
 	$(MAKE) clean
 	$(MAKE) handoff
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed.txt
+	$(call signoff_step,release 1.1 rebuilt,$(MAKE) --no-print-directory frozen-check)
 	$(call signoff_step,sign-off sd_tile,signoff run signoff/sd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sd_tile)
-	$(call signoff_step,sign-off sd_top,signoff run signoff/sd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sd_top)
+	$(call signoff_step,sign-off sd_top_rev2,signoff run signoff/sd_top_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sd_top_rev2)
 	$(call signoff_step,flat timing SS,$(call flat_timing,SS,slow))
 	$(call signoff_step,flat timing FF,$(call flat_timing,FF,fast))
 	$(call signoff_step,equivalence routed sd_tile,$(MAKE) --no-print-directory equiv-final)
-	$(call signoff_step,floorplan checks,$(MAKE) --no-print-directory sd_tile-floorplan-check sd_top-floorplan-check)
-	$(call signoff_step,scan shift routed,$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_STAGE=6_final)
-	$(call signoff_step,reset unknowns routed,$(MAKE) --no-print-directory xprop-netlist XPROP_STAGE=6_final)
+	$(call signoff_step,floorplan checks,$(MAKE) --no-print-directory sd_tile-floorplan-check sd_top-floorplan-check rev2-floorplan-check)
+	$(call signoff_step,scan shift routed,$(MAKE) --no-print-directory scan-shift-tile rev2-scan-shift SCAN_SHIFT_STAGE=6_final)
+	$(call signoff_step,reset unknowns routed,$(MAKE) --no-print-directory xprop-netlist rev2-xprop XPROP_STAGE=6_final)
 	$(call signoff_step,banned cells,python3 scripts/banned_cells.py $(NETLISTS))
 	$(call signoff_step,SLVT share sd_tile,python3 scripts/slvt_share.py $(BUILD)/sd_tile/6_final.v --limit 25)
-	$(call signoff_step,SLVT share sd_top,python3 scripts/slvt_share.py $(BUILD)/sd_top/6_final.v --limit 25)
-	$(call signoff_step,hold buffers by end,$(MAKE) --no-print-directory hold-report)
+	$(call signoff_step,SLVT share sd_top_rev2,python3 scripts/slvt_share.py $(REV2)/6_final.v --limit 25)
+	$(call signoff_step,hold buffers by end,$(MAKE) --no-print-directory hold-report HOLD_REPORT_NETLISTS="$(BUILD)/sd_tile/6_final.v $(REV2)/6_final.v")
 	@if [ -s $(BUILD)/signoff/failed.txt ]; then echo "failed:"; cat $(BUILD)/signoff/failed.txt; false; fi
 	@echo "signoff: every step passed"
 
@@ -476,7 +595,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cells
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cells $(REV2) $(BUILD)/eco
 
 # ----------------------------------------------------------------------------
 # Static drop study of the top grid
@@ -523,8 +642,9 @@ XPROP_STAGE      ?= 1_synth
 # what the top's bands hold on its global routes (scripts/band_report.tcl)
 HOLD_REPORT_STAGES ?= 6_final
 .PHONY: hold-report band-report
+HOLD_REPORT_NETLISTS ?= $(foreach level,$(LEVELS),$(foreach stage,$(HOLD_REPORT_STAGES),$(BUILD)/$(level)/$(stage).v))
 hold-report:
-	@python3 scripts/hold_buffers.py $(foreach level,$(LEVELS),$(foreach stage,$(HOLD_REPORT_STAGES),$(BUILD)/$(level)/$(stage).v))
+	@python3 scripts/hold_buffers.py $(HOLD_REPORT_NETLISTS)
 
 band-report:
 	@DATABASE=$(BUILD)/sd_top/5_1_grt.odb $(LAYOUT_CMD) scripts/band_report.tcl 2>&1 \
@@ -541,6 +661,22 @@ scan-shift: scan-shift-tile
 	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py --level top \
 	    --def $(BUILD)/sd_top/$(SCAN_SHIFT_STAGE).def --tile-def $(BUILD)/sd_tile/$(SCAN_SHIFT_STAGE).def \
 	    --tile-lef $(TILE_VIEWS)/sd_tile.lef --out $(BUILD)/dft/scan_sd_top
+
+# Revision 2: the ECO's routed top with the routed tile
+.PHONY: rev2-scan-shift rev2-xprop rev2-floorplan-check
+rev2-scan-shift:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py --level top \
+	    --def $(REV2)/6_final.def --tile-def $(BUILD)/sd_tile/6_final.def \
+	    --tile-lef $(TILE_VIEWS)/sd_tile.lef --out $(BUILD)/dft/scan_sd_top_rev2
+
+rev2-xprop:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level top --netlist $(REV2)/6_final.v \
+	    --tile-netlist $(BUILD)/sd_tile/6_final.v --out $(BUILD)/dft/xprop_sd_top_rev2
+
+rev2-floorplan-check: $(REV2)/6_final.odb
+	python3 scripts/check_floorplan.py --level top --def $(REV2)/6_final.def \
+	    --lef $(TILE_VIEWS)/sd_tile.lef --scan stitched --min-routing-layer M1 \
+	    --max-routing-layer $(call layers_of,sd_top) --halo $(sd_top_HALO)
 
 xprop:
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level tile --out $(BUILD)/dft/xprop_sd_tile

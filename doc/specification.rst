@@ -769,3 +769,79 @@ of antenna 4 outside them, and rows dropped on overflow cut the search. The tile
 compare the RTL with the model's results, and each sustained workload prints
 ``FIGURE tile_interval_cycles``. The tile bench also prints ``FIGURE
 tile_latency_cycles``.
+
+10. Revision 2
+==============
+
+Revision 2 adds STATUS.IDLE (interface, section 1.4) and raises the revision
+byte of ID to 2. The tile, the ports, the clocks and every other register
+are unchanged. Release 1.1's top is frozen, so revision 2 is made as a
+functional ECO on its routed database, and the frozen RTL and scripts still
+rebuild release 1.1 exactly.
+
+10.1 Logic
+----------
+
+The following table gives the registers that revision 2 adds to the top.
+
+==================================  ======  ===================================
+Register                            Clock   Function
+==================================  ======  ===================================
+``u_tone_dealer.write_wait[2:0]``   core    counts the four cycles after an
+                                            item leaves the dealer, until its
+                                            tile takes it
+``u_tone_dealer.busy``              core    an item is in the skid buffer, in
+                                            the write window, or holds an
+                                            output FIFO credit
+``u_status_sender.busy_seen``       core    busy since the last snapshot, held
+                                            set in reset
+``u_status_sender.snapshot[64]``    core    idle bit of the snapshot
+``u_status_receiver.idle``          hclk    STATUS.IDLE
+==================================  ======  ===================================
+
+A credit is taken when a vector leaves the dealer and returned two cycles
+after its result's transfer on ``llr_``, so the credit count covers every
+vector from the dealer to its release. The busy flag is registered at the
+dealer, since the status counters lie about 400 um along the strip, and the
+extra cycle shifts each snapshot's window by one cycle without a gap
+between windows. The bounds of interface section 1.4 allow for it. The
+first stage of no synchroniser changes, and IDLE rides on the status
+handshake, so no new crossing is made.
+
+10.2 ECO
+--------
+
+The change is a patch (``eco/rev2.patch``) that the Makefile applies to a
+copy of the RTL and testbench. The copy is synthesised with the frozen
+synthesis script and approved cell list, and the ECO stage
+(``flow/sd_top_rev2/functional_eco.tcl``) then works on release 1.1's routed
+top as follows.
+
+1. ``scripts/eco_cones.py`` matches the nets of the new synthesis with nets of
+   the frozen layout by their function under 4,096 random patterns, with the
+   outputs of registers, clock gates and blocks and the ports as named leaves.
+   A register whose next state differs is changed, and its cone is copied
+   back to nets that the layout already computes. A net that is 0 or 1 under
+   nearly every pattern is never matched, and its gates are copied. The
+   next state of ``ahb_rdata[2:0]`` differs only on reads of two addresses,
+   which the patterns miss, so those three registers are named to the script.
+   The equivalence check of the ECO netlist against the new synthesis proves
+   the result.
+2. The new gates and flip-flops are created, the changed register pins are
+   reconnected, and the cones that nothing reads any more are removed.
+3. New cells are placed at the centre of the cells that they connect to and
+   legalised onto free sites with every start cell locked.
+4. Each new flip-flop becomes a scan flip-flop, joins the nearest ungated
+   leaf net of its clock, and is put into the shortest chain of its clock
+   domain ahead of that chain's flip-flop nearest to it, so chains differ by
+   one flip-flop at most.
+5. Only new cells and nets are repaired, with start cells and nets held.
+6. Changed nets are rerouted incrementally, fill is placed again, and the
+   netlist, database, DEF and parasitics are written. The GDS and the views
+   follow as for any level.
+
+The sign-off configuration ``signoff/sd_top_rev2.toml`` holds the same limits
+as the top's, and a ``[frozen]`` table that keeps the ports, pins and their
+order, the outline, the placement, the clock tree and the supply layers M8
+and M9 of release 1.1. Its goals are at most 100 cells added, at most 50
+removed and none moved.
