@@ -549,6 +549,43 @@ signoff:
 	@echo "signoff: every step passed"
 
 # ----------------------------------------------------------------------------
+# Crosstalk bound
+# ----------------------------------------------------------------------------
+# Flat timing of a top build with its eight routed tiles, setup at SS with
+# every coupling capacitance counted twice and hold at FF with none, each
+# next to the normal timing (scripts/crosstalk.tcl). A record, not part of
+# make signoff. TOP_BUILD names another top build, such as build/sd_top_rev2.
+
+TOP_BUILD     ?= $(BUILD)/sd_top
+TILE_BUILD    ?= $(BUILD)/sd_tile
+CROSSTALK_DIR ?= $(TOP_BUILD)/crosstalk
+
+.PHONY: crosstalk
+
+define crosstalk
+CORNER=$(1) TOP_NETLIST=$(TOP_BUILD)/6_final.v TILE_NETLIST=$(TILE_BUILD)/6_final.v \
+    TOP_SPEF=$(TOP_BUILD)/6_final_$(2).spef TILE_SPEF=$(TILE_BUILD)/6_final_$(2).spef \
+    TOP_SDC=$(CROSSTALK_DIR)/sd_top_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+    sta -no_init -no_splash -threads $(THREADS) -exit scripts/crosstalk.tcl \
+    > $(CROSSTALK_DIR)/crosstalk_$(1).log 2>&1 \
+    || { tail -5 $(CROSSTALK_DIR)/crosstalk_$(1).log; exit 1; }
+endef
+
+# The port budgets are resolved on the clock tree of TOP_BUILD itself
+crosstalk:
+	@mkdir -p $(CROSSTALK_DIR)
+	DESIGN=sd_top MODE=func CONSTRAINTS=constraints/sd_top.sdc NETLIST=$(TOP_BUILD)/6_final.v \
+	    SPEF_STEM=$(TOP_BUILD)/6_final OUTPUT=$(CROSSTALK_DIR)/sd_top_func.sdc \
+	    EXTRA_LIB_STEM=$(TILE_BUILD)/views/sd_tile \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+	    > $(CROSSTALK_DIR)/sd_top_func_sdc.log 2>&1 \
+	    || { tail -20 $(CROSSTALK_DIR)/sd_top_func_sdc.log; exit 1; }
+	$(call crosstalk,SS,slow)
+	$(call crosstalk,FF,fast)
+	@for corner in SS FF; do sed -n '/^Crosstalk bound/,$$p' $(CROSSTALK_DIR)/crosstalk_$$corner.log; \
+	done | tee $(CROSSTALK_DIR)/crosstalk.txt
+
+# ----------------------------------------------------------------------------
 # Test cases, own checks and continuous integration
 # ----------------------------------------------------------------------------
 

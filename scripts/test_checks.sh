@@ -170,6 +170,29 @@ expect flat_timing_unannotated fail 'drivers without full parasitics +[1-9][0-9]
   "${flat[@]}" TILE_NETLIST=$cases/flat_tile_skewed.v "${sta_run[@]}"
 
 # ----------------------------------------------------------------------------
+# Crosstalk bound
+# ----------------------------------------------------------------------------
+
+crosstalk=(env CORNER=ss TOP_NETLIST=$cases/flat_top.v TILE_NETLIST=$cases/flat_tile.v
+           TOP_SPEF=$cases/crosstalk_top.spef TILE_SPEF=$cases/crosstalk_tile.spef
+           TOP_SDC=$cases/flat_top.sdc)
+crosstalk_run=(sta -no_init -no_splash -threads 2 -exit scripts/crosstalk.tcl)
+
+expect crosstalk_setup pass 'chain\[3\] +top +11\.[0-9]+ +1\.500 ' "${crosstalk[@]}" "${crosstalk_run[@]}"
+expect crosstalk_hold pass 'factor check on qr_valid: .* 0\.600 fF at x0\.0' \
+  "${crosstalk[@]}" CORNER=ff "${crosstalk_run[@]}"
+expect crosstalk_negative_slack pass 'core_clk +-[0-9.]+ +-[0-9.]+ ' \
+  "${crosstalk[@]}" TOP_SDC=$cases/flat_top_fast.sdc "${crosstalk_run[@]}"
+expect crosstalk_no_coupling fail 'ERROR: .*flat_top.spef holds no coupling capacitance' \
+  "${crosstalk[@]}" TOP_SPEF=$cases/flat_top.spef "${crosstalk_run[@]}"
+expect crosstalk_missing_spef fail 'ERROR: cannot read .*no_such.spef' \
+  "${crosstalk[@]}" TILE_SPEF=$scratch/no_such.spef "${crosstalk_run[@]}"
+expect crosstalk_unannotated fail 'ERROR: [0-9]+ loaded drivers lack full parasitics' \
+  "${crosstalk[@]}" TILE_NETLIST=$cases/flat_tile_skewed.v "${crosstalk_run[@]}"
+expect crosstalk_corner fail 'ERROR: no crosstalk bound is defined at corner TT' \
+  "${crosstalk[@]}" CORNER=tt "${crosstalk_run[@]}"
+
+# ----------------------------------------------------------------------------
 # Hand-off constraints
 # ----------------------------------------------------------------------------
 
@@ -195,6 +218,20 @@ expect hold_buffers_good pass 'hold_buffers.v +2 +0 +4 +2 +1 +1 +0 +1$' \
   python3 scripts/hold_buffers.py $cases/hold_buffers.v
 expect hold_buffers_unparsed fail 'statement not understood: always' \
   python3 scripts/hold_buffers.py $cases/bad_unparsed.v
+
+# ----------------------------------------------------------------------------
+# Cones of a functional ECO
+# ----------------------------------------------------------------------------
+# r2 changes its next state and r3 is new; g1 is matched in the layout
+
+eco=(python3 scripts/eco_cones.py --old $cases/eco/old.v --layout $cases/eco/layout.v)
+
+expect eco_cones_good pass 'changed registers: 1, new registers: 1, new gates: 1, reconnected pins: 1' \
+  "${eco[@]}" --new $cases/eco/new.v --out $scratch/eco_patch.tcl
+expect eco_cones_unparsed fail 'unparsed connection of g1' \
+  "${eco[@]}" --new $cases/eco/bad.v --out $scratch/eco_bad.tcl
+expect eco_cones_missing fail 'netlist .*no_such.v is missing' \
+  "${eco[@]}" --new $scratch/no_such.v --out $scratch/eco_missing.tcl
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
