@@ -324,3 +324,14 @@ the test or run that covers it (``sd_top_tb`` of revision 2, run by
        before VECTORS, and windows still join without a gap (interface
        section 1.4). The bounds in ``hclk`` edges are unchanged.
      - ``+test=idle`` (single reserved and matrix beats placed 0 to 15 edges before a snapshot)
+   * - R2-13
+     - Found by the revision 2 bench: a vector's output FIFO entry is
+       released at the edge after its result's transfer, one edge before
+       the end that the interface table gave, so a snapshot could read idle
+       in the cycle that the table still counted.
+     - low
+     - The table gives the end the design has, the edge after the
+       transfer. Firmware sees no difference, since the count is whole by
+       then.
+     - ``+test=idle`` (single vectors held on ``llr_`` and released 1 to
+       10 edges before a snapshot)

@@ -164,8 +164,8 @@ matrix high beat    its channel-store write, at the fourth ``core_clk`` edge
 matrix low beat     its load into the tile's low-beat register, at the
                     fourth ``core_clk`` edge after it leaves the input skid
                     buffer
-vector              two ``core_clk`` edges after the transfer of its result on
-                    ``llr_``, when its output FIFO entry is released
+vector              the ``core_clk`` edge after the transfer of its result on
+                    ``llr_``, at which its output FIFO entry is released
 reserved beat       the ``core_clk`` edge at which it leaves the input skid
                     buffer
 ==================  ===========================================================

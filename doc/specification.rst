@@ -799,7 +799,7 @@ Register                            Clock   Function
 ``u_status_receiver.idle``          hclk    STATUS.IDLE
 ==================================  ======  ===================================
 
-A credit is taken when a vector leaves the dealer and returned two cycles
+A credit is taken when a vector leaves the dealer and returned at the edge
 after its result's transfer on ``llr_``, so the credit count covers every
 vector from the dealer to its release. The busy flag is registered at the
 dealer, since the status counters lie about 400 um along the strip, and the
