@@ -70,9 +70,13 @@ flow_lane() {
   step top-early         signoff run signoff/sd_top.toml --early build/sd_top/1_synth.v -j "$quarter" --out "$OUT/early_top"
 }
 
-# The top's RTL, the longest step
+# The top's RTL. Release 1.1's top is frozen and its coverage and mutants
+# were judged at that release, so its lane keeps lock, design and bench and
+# gives the mutant time to revision 2, whose patch make applies first.
 top_lane() {
-  step signoff-top-rtl   signoff run signoff/sd_top.toml --only lock,design,bench,coverage,mutants -j "$half" --out "$OUT/signoff_top"
+  step signoff-top-rtl   signoff run signoff/sd_top.toml --only lock,design,bench -j "$half" --out "$OUT/signoff_top"
+  step rev2-source       make --no-print-directory rev2-source
+  step signoff-rev2-rtl  signoff run signoff/sd_top_rev2.toml --only lock,design,bench,coverage,mutants -j "$half" --out "$OUT/signoff_rev2"
 }
 
 # run_lane NAME CORES
