@@ -377,7 +377,7 @@ runs/%_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	    || { tail -20 $(BUILD)/$*/logs/picture.log; false; }
 
 # Routed layouts, and a small one of the top for the README
-route-pictures: runs/sd_tile_route.png runs/sd_top_route.png runs/sd_top_small.png
+route-pictures: runs/sd_tile_route.png runs/sd_top_route.png runs/sd_top_small.png runs/sd_top_rev2_patch.png
 
 runs/%_route.png: $(BUILD)/%/6_final.def flow/common/picture.tcl
 	@echo "picture $* routed"
@@ -390,6 +390,13 @@ runs/sd_top_small.png: $(BUILD)/sd_top/6_final.def flow/common/picture.tcl
 	@LEVEL=sd_top DEF_FILE=$(BUILD)/sd_top/6_final.def IMAGE=$@ LEFS="$(sd_top_LEFS)" RESOLUTION=1.02 \
 	    $(VIEWER_CMD) flow/common/picture.tcl > $(BUILD)/sd_top/logs/picture_small.log 2>&1 \
 	    || { tail -20 $(BUILD)/sd_top/logs/picture_small.log; false; }
+
+# The cells that revision 2's ECO added, with their nets and the tiles
+runs/sd_top_rev2_patch.png: $(REV2)/6_final.def flow/sd_top_rev2/picture.tcl
+	@echo "picture sd_top revision 2 patch"
+	@DEF_FILE=$(REV2)/6_final.def CHANGES=$(REV2)/reports/7_eco_changes.txt IMAGE=$@ LEFS="$(sd_top_LEFS)" \
+	    $(VIEWER_CMD) flow/sd_top_rev2/picture.tcl > $(REV2)/logs/picture_patch.log 2>&1 \
+	    || { tail -20 $(REV2)/logs/picture_patch.log; false; }
 
 figures:
 	@for level in $(LEVELS); do echo "== $$level"; cat $(BUILD)/$$level/reports/3_place_figures.txt; done
