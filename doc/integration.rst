@@ -24,7 +24,9 @@ These notes give the figures of release 1.1 (commit bfaeb69). Its release
 run rebuilt the same routed netlists and DEFs, byte for byte, as the build
 of commit 1738393 that most sections name, and its sign-off runs give the
 drop, power and slack figures. Each section names the file or run that gives
-its figures.
+its figures. Release 1.2 hands over revision 2 of the top, an ECO on release
+1.1's routed top with the same outline, pins, clocks, grid and tile, and
+section 9 gives what it changes for integration.
 
 The following table gives the outlines. They are read from the hand-off LEF
 abstracts and the routed DEFs of the build of commit 1738393.
@@ -467,6 +469,9 @@ has 5,110 scan flops of its own. Chains 7 and 15 invert, so a bit shifted in
 at ``scan_in[7]`` or ``scan_in[15]`` leaves at the scan output inverted. The
 other chains pass their data true.
 
+The table above is that of release 1.1 (revision 1). Revision 2 adds seven
+scan flops to the top (section 9), and its chains are given there.
+
 8. Hand-off views
 =================
 
@@ -536,3 +541,44 @@ tile   shift  core_clk  ``gen_node[3].u_node.p5_path[2]$_DFF_P_/CLK``
 
 The flat timing step of ``make signoff`` reads the hand-off netlists, SPEF
 and SDC, so the set handed over is the one that was timed.
+
+9. Revision 2
+=============
+
+Revision 2 of ``sd_top`` is a functional ECO on the routed top of release
+1.1. It adds STATUS.IDLE (bit 2) and reads 0x52534402 in ID (interface,
+sections 1.2 and 1.4). The tile is unchanged, and so are the outline, every
+pin with its shape and order, the clocks, the supply grid, the port timing
+budgets and every other register. For integration the following differ.
+
+============================  =================================================
+Item                          Revision 2
+============================  =================================================
+pins                          none changed
+registers                     STATUS bit 2 (IDLE) added, ID 0x52534402
+                              (0x52534401 in revision 1)
+firmware                      the drain rules of interface section 1.4
+scan chains                   seven more top flops, lengths below
+hand-off set                  ``make handoff`` writes the revision 2 top with
+                              the release 1.1 tile, and the manifest names
+                              the revision
+============================  =================================================
+
+The following table gives the scan chains of revision 2, traced on the ECO's
+routed DEF by ``make rev2-scan-shift``, which also shifted a pattern
+through every chain.
+
+=================================  ========  ==============================  ======
+Chains                             Clock     Flops on the chain              Total
+=================================  ========  ==============================  ======
+0, 3, 4, 6, 9, 10, 11, 13          core_clk  8 x 740 in the tiles, then 308  6,228
+                                             in the top, data true
+1, 2, 5, 7, 8, 12, 14, 15          core_clk  8 x 740 in the tiles, then 309  6,229
+                                             in the top, data inverted
+16                                 hclk      181 in the top, inverted        181
+=================================  ========  ==============================  ======
+
+A full load still takes 6,229 shift cycles. The top has 5,117 scan flops of
+its own. Test patterns of revision 1 must be regenerated, since chains 1, 2,
+5, 8, 12, 14 and 16 have one flop more and invert where they did not.
+

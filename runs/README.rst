@@ -46,6 +46,8 @@ Run                            Level    Stage      WNS ps   TNS ps      Hold ps 
 ``area_power_recovery``, bef.  sd_top   extracted  +34.1    0           +12.5    1,525     0      4,148.9   80.1
 ``area_power_recovery``, aft.  sd_tile  extracted  +23.2    0           +14.0    0         0      7,615.1   51.8
 ``area_power_recovery``, aft.  sd_top   extracted  +21.9    0           +13.1    8         0      3,228.9   77.6
+``eco_rev2``, before           sd_top   extracted  +21.9    0           +13.1    n/a       0      3,228.9   77.6
+``eco_rev2``, after            sd_top   extracted  +21.8    0           +13.1    n/a       0      3,235.0   77.7
 =============================  =======  =========  =======  ==========  =======  ========  =====  ========  ======
 
 In ``tile_routing``, before, detailed routing found no way into 851 macro
@@ -64,7 +66,9 @@ The ``area_power_recovery`` rows are a clean rebuild of release 1.0 (commit
 e65f1f3; its top overflow is that of the repair at global route, 1,525
 tracks, where the ``top_ir_drop`` row gives the first pass) and the build of
 commit 1738393, with the scan chains in clock-tree order, the top's
-repeaters by plan and its new bands.
+repeaters by plan and its new bands. The ``eco_rev2`` rows are release
+1.1's routed top, rebuilt by make, and revision 2 after its functional ECO,
+whose incremental routing reports no overflow.
 
 The following records give the causes and fixes.
 
@@ -99,6 +103,10 @@ The following records give the causes and fixes.
 - ``area_power_recovery.rst``: hold buffers on the scan paths, the top's
   repeaters and its bands, with the attempts of each (release 1.1).
 - ``release_1_1.rst``: the release run of release 1.1.
+- ``eco_rev2.rst``: revision 2 of the top as a functional ECO on release
+  1.1's routed top.
+- ``release_1_2.rst``: the release run of release 1.2, and the crosstalk
+  bound of releases 1.1 and 1.2.
 
 The placed layouts are ``sd_tile_place.png`` and ``sd_top_place.png``
 (``make pictures``), the routed ones ``sd_tile_route.png``,
