@@ -513,6 +513,14 @@ CORNER=$(1) TOP_NETLIST=$(HANDOFF)/sd_top.v TILE_NETLIST=$(HANDOFF)/sd_tile.v \
     > $(BUILD)/signoff/flat_timing_$(1).log 2>&1
 endef
 
+# Flat timing of the hand-off set alone, as make signoff runs it
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(BUILD)/signoff
+	$(call flat_timing,SS,slow) || { tail -5 $(BUILD)/signoff/flat_timing_SS.log; exit 1; }
+	$(call flat_timing,FF,fast) || { tail -5 $(BUILD)/signoff/flat_timing_FF.log; exit 1; }
+	@for corner in SS FF; do grep -E '^(Flat|core_clk|worst|setup|hold)' $(BUILD)/signoff/flat_timing_$$corner.log; done
+
 NETLIST_STAGES := 1_synth 2_floorplan 2_pdn 3_place 4_cts 5_1_grt 5_2_route
 sd_tile_NETLIST_STAGES := $(NETLIST_STAGES) 6_final
 sd_top_NETLIST_STAGES  := $(NETLIST_STAGES) 5_3_eco 6_final
