@@ -51,3 +51,29 @@ top lane end (wall)    1,580 s     1,023 s
 
 Not checked: a run on a machine of other sizes. With fewer cores the top
 lane grows, since part of the mutant check runs on few cores.
+
+4. Revision 2
+=============
+
+Release 1.1's top is frozen, and its coverage and mutants were judged at
+that release, so its step in the top lane keeps lock, design and bench
+(``signoff-top-rtl``). The lane then applies revision 2's patch
+(``rev2-source``) and runs revision 2's configuration with lock, design,
+bench, coverage and mutants (``signoff-rev2-rtl``). The checks lane gained
+the self-tests of the crosstalk bound and of the ECO's cone matching, in
+``own-checks``. The following table gives a run of ``.ci/run`` on a clean
+clone of commit f326957 with an empty HOME and ``CI_JOBS=3``, so one core a
+lane, beside a sign-off run on the same machine.
+
+==========  ===================================  ========
+Lane        Steps                                End
+==========  ===================================  ========
+checks      5, all passed                        1,503 s
+flow        8, all passed                        1,181 s
+top         3, all passed                        3,855 s
+==========  ===================================  ========
+
+All 16 steps passed. With one core the top lane is far over the 20-minute
+aim, mostly revision 2's mutants (3,511 s for its step). On the 4 cores of
+the earlier runs it gets 2 and should take under half of that; this was not
+run.

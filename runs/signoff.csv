@@ -28,3 +28,21 @@ sd_top,synth_cells,10039
 sd_top,throughput_mvectors_per_s,151.429
 sd_top,timed_endpoints,23866
 sd_top,wire_length_um,606145
+sd_top_rev2,bench_idle_bound_hclk_edges,10
+sd_top_rev2,bench_idle_core_release_hclk_edges,14
+sd_top_rev2,bench_idle_hreset_hclk_edges,12
+sd_top_rev2,bench_tile_interval_cycles,56
+sd_top_rev2,cell_area_um2,3235.02
+sd_top_rev2,core_area_um2,211364
+sd_top_rev2,die_area_um2,214381
+sd_top_rev2,excepted_endpoints,412
+sd_top_rev2,exceptions,8
+sd_top_rev2,hold_slack_ns,0.013098
+sd_top_rev2,max_delays_ns,0.943
+sd_top_rev2,period_ns,0.943
+sd_top_rev2,power_mw,515.712
+sd_top_rev2,setup_slack_ns,0.022166
+sd_top_rev2,synth_cells,10071
+sd_top_rev2,throughput_mvectors_per_s,151.429
+sd_top_rev2,timed_endpoints,23894
+sd_top_rev2,wire_length_um,609667

@@ -12,6 +12,41 @@ list at 1.06 GHz (943 ps) at the SS corner.
 
 ![Routed top level](runs/sd_top_small.png)
 
+## Release 1.2
+
+Release 1.2 carries revision 2 of the top: STATUS bit 2 (IDLE) tells
+firmware when every item that the tone stream accepted has left the core
+domain, and ID reads 0x52534402 (interface, sections 1.2 and 1.4). The tile,
+the ports, the clocks and every other register are those of release 1.1.
+
+- Revision 2 is a functional ECO on release 1.1's routed top
+  (`runs/eco_rev2.rst`, specification section 10). The frozen RTL,
+  constraints and layout scripts still rebuild release 1.1, byte for byte
+  (`make frozen-check`). The change is a patch in `eco/` that make applies
+  to a copy of the RTL and testbench. The patched copy is synthesised with
+  the frozen script, its changed cones are matched by function against the
+  routed top, and `flow/sd_top_rev2/functional_eco.tcl` copies them in:
+  74 cells added, 23 removed, none resized or moved, and 240 nets rerouted
+  by sign-off's count. Sign-off's setup slack at SS moves from +22.5 to
+  +22.2 ps and hold at FF stays +13.1 ps.
+- The change was reviewed before its patch was written (design review,
+  section 4, R2-01 to R2-10). Three more rows came from the work: the busy
+  flag is registered at the dealer to close timing (R2-11), and the bench
+  found two places where the interface text and the design differed by one
+  cycle, which the text now states as built (R2-12, R2-13).
+- Crosstalk is bounded by `make crosstalk`, outside the sign-off run: flat
+  setup at SS with coupling counted twice, hold at FF with coupling counted
+  as zero. Setup then reads -135.1 ps on `core_clk` (release 1.1: -135.3 ps)
+  and hold +0.6 ps. No limit bounds crosstalk, and the figure is listed as
+  open (`signoff/pending`).
+
+`signoff run signoff/sd_top_rev2.toml --record` on the build of commit
+96ceb77 ended SIGNOFF PASS with 30 checks and wrote revision 2's rows of
+`runs/signoff.csv` (`runs/eco_rev2.rst`): setup +22.2 ps at SS, hold
++13.1 ps at FF, static drop 0.56% VDD and 0.59% VSS, 515.7 mW, and the ECO
+goals met. The clean release run of release 1.2 is recorded in
+`runs/release_1_2.rst`, section 1.
+
 ## Release 1.1
 
 Release 1.1 recovers area and power from release 1.0 without giving any
@@ -40,7 +75,10 @@ in 140 minutes and ended SIGNOFF PASS at `sd_tile` (28 checks) and at
 with every own step passing (`runs/release_1_1.rst`). Its routed netlists
 equal those of the recorded runs byte for byte. The lock check was not
 applicable in that run; `--only lock` on the same commit passed at both
-levels. Later commits change only documents and run records.
+levels. To rebuild release 1.1, check out bfaeb69 into a new folder, give
+it an empty `build/`, and run the same command. On release 1.2's commit,
+make still rebuilds release 1.1's tile and top byte for byte
+(`make frozen-check`), since the frozen RTL and scripts are unchanged.
 
 ## Release 1.0
 
@@ -51,10 +89,11 @@ bars, with every own step passing (`runs/release_1_0.rst`). To rebuild it,
 check out e65f1f3 into a new folder, give it an empty `build/`, and run the
 same command; everything it needs is in that commit.
 
-Neither release covers the following. The DRC deck runs on a sample of
-windows at each level. The SRAM macros have typical views only, so the power
-and drop figures are estimates. ASAP7 has no LVS deck, so LVS traces metal
-and vias to the cells' pins. Crosstalk is not analysed.
+No release covers the following. The DRC deck runs on a sample of windows
+at each level. The SRAM macros have typical views only, so the power and
+drop figures are estimates. ASAP7 has no LVS deck, so LVS traces metal and
+vias to the cells' pins. Crosstalk is not part of the sign-off run; release
+1.2 bounds it outside it (`make crosstalk`).
 
 ## Targets and results
 
@@ -88,14 +127,15 @@ detector, from about 27,000 cells a tile and 12,000 for the top. The first
 synthesis corrected the tile to about 45,000 cells (specification, section
 6.1), which makes about 372,000 planned. The following table gives the
 placed instances, counted in the routed DEFs (standard cells, tap cells and
-macros, without fillers), of release 1.0 and of the build of commit
-1738393.
+macros, without fillers), of release 1.0, of the build of commit
+1738393 (release 1.1) and of revision 2's ECO (release 1.2).
 
 | Level | Planned | Synthesized cells | Placed, 1.0 | Placed, 1.1 | BUF and hold buffers, 1.0 | BUF and hold buffers, 1.1 |
 |---|---|---|---|---|---|---|
 | `sd_tile`, each | 27,000 (corrected to 45,000) | 44,965 | 55,786 | 51,484 (49,342 cells, 2,136 taps, 6 SRAMs) | 2,215 and 5,475 | 2,070 and 1,200 |
 | `sd_top` | 12,000 | 10,049 | 35,534 | 24,793 (19,757 cells, 5,036 taps) | 10,519 and 10,320 | 3,245 and 2,287 |
-| whole detector | 228,000 (corrected 372,000) | 369,769 | 481,822 | 436,665 | 28,239 and 54,120 | 19,805 and 11,887 |
+| `sd_top` revision 2 (release 1.2) | | 10,054 | | 24,844 (19,808 cells, 5,036 taps) | | 3,255 and 2,292 |
+| whole detector | 228,000 (corrected 372,000) | 369,769 | 481,822 | 436,665 (1.2: 436,716) | 28,239 and 54,120 | 19,805 and 11,887 (1.2: 19,815 and 11,892) |
 
 Most hold buffers left at the top end at a data input: on the stream inputs,
 whose registers are clocked later than the mean arrival that the port
@@ -106,33 +146,45 @@ budgets count from, and on the collection bus from the tiles
 
 Closed:
 
-- Specification, interface, design review (DR-01 to DR-19), integration
-  notes with pin order, power joins, clock latency, port slack, resets,
-  configuration and scan chains, in `doc/`.
+- Specification, interface (revision 2), design review (DR-01 to DR-19 and
+  R2-01 to R2-13), integration notes with pin order, power joins, clock
+  latency, port slack, resets, configuration, scan chains and what revision
+  2 changes, in `doc/`.
 - Bit-exact model and its cases; RTL of both levels at full size; both
   testbenches pass on the RTL and on the netlists, with coverage and mutants
-  within the sign-off bars. The testbenches and cases are locked.
+  within the sign-off bars. The frozen RTL, testbenches and cases are
+  locked; revision 2's RTL and bench are a patch in `eco/`.
 - Both levels synthesized with the approved cell list, placed, clock-tree
   built, routed and streamed to GDS at 943 ps, scan chains stitched in
   clock-tree order and shifted in simulation on the routed netlists. The
   tile's outline is the fixed freeze figure of 141.75 x 141.75 um.
-- Release 1.0 and release 1.1 each signed off in one clean `make signoff`
-  at the release bars.
-- Release 1.1's hold-buffer and repeater targets (at most 1,500 hold buffers
-  per tile, 3,000 at the top, 1,500 repair buffers after global routing).
+- Revision 2 made as a functional ECO on release 1.1's routed top, within
+  its targets (74 cells added of at most 100, 23 removed of at most 50, none
+  moved), with its own sign-off configuration (`signoff/sd_top_rev2.toml`).
+- Releases 1.0 and 1.1 each signed off in one clean `make signoff` at the
+  release bars. Revision 2 passed a whole sign-off with
+  its record run.
 - Hand-off set with stand-alone SDC, a manifest and the cell-list report
-  (`make handoff`).
+  (`make handoff`), now with the revision 2 top.
 - CI in three lanes (`runs/ci_lanes.rst`).
 
 Open:
 
+- Crosstalk: the bound of `make crosstalk` reads -135.1 ps of setup at SS
+  with every coupling capacitance counted twice (hold at FF with none:
+  +0.6 ps), on the broadcast bus into the east tiles and on the top's long
+  repeater nets (`runs/release_1_2.rst`, section 2). No limit bounds it; it
+  decides a later job.
 - The top's global routing ends 8 tracks over the router's reserve on 8
   gcell edges, each one track, in the south band beside the output FIFO;
   detailed routing is clean. Nine attempts are recorded
   (`runs/area_power_recovery.rst`, section 5).
-- Five surviving mutants (tile 16, 94, 103, 105, top 104) are argued
-  unobservable in `signoff/pending`; the bars are met.
+- Six surviving mutants (tile 16, 94, 103, 105, top 104, and the same 104 in
+  revision 2's draw) are argued unobservable in `signoff/pending`; the bars
+  are met.
 - The power and drop figures rest on typical-only SRAM views (estimates).
+- The DRC deck runs on a sample of windows at each level, and ASAP7 has no
+  LVS deck, so LVS traces metal and vias to the cells' pins.
 
 ## Building and testing
 
@@ -153,16 +205,21 @@ through placement with its equivalence check, scan shift, floorplan,
 banned-cell and SLVT checks, and early sign-off on both levels, in three
 lanes side by side (`CI_JOBS` cores, default `nproc`). `.ci/run` calls it.
 
-`make signoff` rebuilds both levels from a clean build folder, writes the
-hand-off set, runs both whole sign-offs one after the other and then the
-project's own checks on the routed levels: flat timing at SS and FF, the
-routed tile's equivalence with the RTL, the floorplan checks, scan shift and
-reset unknowns on the routed netlists, banned cells, the SLVT share, and the
-hold buffers of both routed netlists by where they end.
+`make signoff` rebuilds both levels and revision 2's ECO from a clean build
+folder and writes the hand-off set. It then checks that the tile and the
+pre-ECO top equal release 1.1's routed netlists and DEFs byte for byte
+(`make frozen-check`), so the pre-ECO top, signed off in release 1.1, is not
+signed off again. It runs the tile's and revision 2's whole sign-offs one
+after the other and then the project's own checks on the routed levels:
+flat timing at SS and FF, the routed tile's equivalence with the RTL, the
+floorplan checks, scan shift and reset unknowns on the routed netlists,
+banned cells, the SLVT share, and the hold buffers by where they end.
 `make signoff SIGNOFF_ARGS=--release` holds both sign-offs to the release
 bars.
 
-Other targets: `make place`, `make route`, `make final` (both levels),
+Other targets: `make rev2` (revision 2's patch, synthesis, ECO, GDS and
+views), `make frozen-check`, `make crosstalk` (the crosstalk bound; `TOP_BUILD=build/sd_top_rev2`
+for revision 2), `make flat-timing`, `make place`, `make route`, `make final` (both levels),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 stand-alone SDC for `func` and `shift`, the cell list and its report, and a
 manifest, in `build/handoff/`), `make cell-report-record`, `make scan-shift`,
@@ -182,7 +239,8 @@ two solvers), `make hold-report` (hold buffers by end), `make band-report`
 | `tb/` | testbenches of both levels, scan shift and reset-unknowns benches |
 | `tests/` | bit-exact model, its generator and cases, inputs of the own checks |
 | `constraints/` | SDC of both levels |
-| `flow/` | layout scripts by level and stage |
+| `flow/` | layout scripts by level and stage, and revision 2's ECO stage |
+| `eco/` | revision 2's patch of the RTL and testbench, release 1.1's checksums |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `scripts/` | cell list, own checks, hand-off SDC, CI steps |
 | `signoff/` | sign-off configurations, locked limits, open items |
