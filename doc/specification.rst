@@ -743,6 +743,13 @@ most of release 1.0's 7,285 repair buffers after global routing, are
 therefore off at the top. Edges into the tiles are held by the Liberty
 limits alone.
 
+Crosstalk is bounded outside the sign-off run by flat timing of the routed
+levels with the coupling capacitance of their parasitics scaled
+(``make crosstalk``): counted twice for setup at SS, with every aggressor
+switching against the victim, and not at all for hold at FF. The bound
+takes no timing windows into account, so it is pessimistic, and no limit
+judges it. Its figures are recorded with each release.
+
 9. Verification
 ===============
 
