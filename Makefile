@@ -204,7 +204,8 @@ $(BUILD)/sd_top/5_3_eco.odb: $(BUILD)/sd_top/stamps/eco.md5
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final.md5
 	$(call layout_step,$*,final,final,CORNERS="slow fast")
 
-$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_slow.spef: $(BUILD)/%/6_final.odb
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_slow.spef $(BUILD)/%/6_final_fast.spef \
+    $(BUILD)/%/6_final_typical.spef: $(BUILD)/%/6_final.odb
 	@test -s $@
 
 # Routed layout merged with the cells' and blocks' layouts
