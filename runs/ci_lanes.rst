@@ -74,6 +74,21 @@ top         3, all passed                        3,855 s
 ==========  ===================================  ========
 
 All 16 steps passed. With one core the top lane is far over the 20-minute
-aim, mostly revision 2's mutants (3,511 s for its step). On the 4 cores of
-the earlier runs it gets 2 and should take under half of that; this was not
-run.
+aim, mostly revision 2's mutants (3,511 s for its step).
+
+The following table gives a run of ``.ci/run`` on a clean clone of commit
+3c58753 (release 1.2) with an empty HOME and ``CI_JOBS=4``, so that the top
+lane gets two cores and the other lanes one each, beside the release run
+of release 1.2 on the same machine.
+
+==========  ===================================  ========
+Lane        Steps                                End
+==========  ===================================  ========
+checks      5, all passed                        975 s
+flow        8, all passed                        672 s
+top         3, all passed                        1,551 s
+==========  ===================================  ========
+
+All 16 steps passed, and the whole run took 1,551 s, 26 minutes. The top
+lane is still over the 20-minute aim: revision 2's step took 1,413 s, most
+of it the mutants. The frozen top's step took 138 s.
