@@ -44,8 +44,19 @@ the ports, the clocks and every other register are those of release 1.1.
 96ceb77 ended SIGNOFF PASS with 30 checks and wrote revision 2's rows of
 `runs/signoff.csv` (`runs/eco_rev2.rst`): setup +22.2 ps at SS, hold
 +13.1 ps at FF, static drop 0.56% VDD and 0.59% VSS, 515.7 mW, and the ECO
-goals met. The clean release run of release 1.2 is recorded in
-`runs/release_1_2.rst`, section 1.
+goals met.
+
+Release 1.2 is commit 3c58753. On that commit `make signoff
+SIGNOFF_ARGS=--release` ran from a clean checkout with an empty build folder
+in 111 minutes and ended SIGNOFF PASS at `sd_tile` (29 checks) and at
+revision 2's configuration `sd_top_rev2` (31 checks) at the release bars,
+the lock check judged and passing and the record check passing at both,
+with every own step passing (`runs/release_1_2.rst`, section 1). The
+rebuilt tile and pre-ECO top equalled release 1.1's routed netlists and DEFs
+byte for byte, so the pre-ECO top's own sign-off was left out of the run,
+and revision 2's routed netlist and DEF equalled those of its recorded run.
+To rebuild release 1.2, check out 3c58753 into a new folder, give it an
+empty `build/`, and run the same command.
 
 ## Release 1.1
 
@@ -98,27 +109,30 @@ vias to the cells' pins. Crosstalk is not part of the sign-off run; release
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-results of release 1.1. All figures come from the release run of commit
-bfaeb69 (`runs/release_1_1.rst`), which repeats those of the recorded runs.
+results of release 1.2. All figures come from its release run, of commit
+3c58753 (`runs/release_1_2.rst`), which repeats those of the recorded runs;
+the tile's are those of release 1.1, since its layout is unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; top setup +22.5 ps, hold +13.1 ps | sign-off slack, every mode and corner |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; revision 2 top setup +22.2 ps, hold +13.1 ps | sign-off slack, every mode and corner |
 | Fabric clock | 2.5 ns | met, in the top's slack check | sign-off slack |
 | Uncertainty | setup 28 ps, hold 8 ps | applied in both modes | constraints |
 | Vectors per tile | one per 56 cycles | 56 | `bench_tile_interval_cycles`, tile and top benches |
 | Throughput | 144 M vectors/s | 151.4 M vectors/s | 8 x 1,060 / 56 |
 | Tile latency | at most 128 cycles | 127, fixed | `bench_tile_latency_cycles` |
-| Core clock skew across the hierarchy | 100 ps | 66.6 ps at SS, 51.0 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
-| Flat timing across the hierarchy | 0 | setup +23.1 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
+| IDLE after the last item's end (revision 2) | 11 `hclk` edges (interface 1.4) | 10 | `bench_idle_bound_hclk_edges`, top bench |
+| ECO of revision 2 | at most 100 cells added, 50 removed, none moved | 74 added, 23 removed, none moved or resized | revision 2 sign-off, frozen check and goals |
+| Core clock skew across the hierarchy | 100 ps | 75.0 ps at SS, 51.2 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
+| Flat timing across the hierarchy | 0 | setup +23.0 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
 | Tile utilisation | 53% (outline fixed at RTL freeze) | 51.8% routed, outline unchanged | tile sign-off; floorplan check band 45 to 60% |
 | Tile outline (locked goal) | at most 20,094 um2 | 20,093 um2 (141.75 x 141.75 um) | tile sign-off |
 | Channels between tiles | at most 10 um | 8.15 um | floorplan check |
-| SLVT share per level | at most 25% | tile 0.3%, top 0% | `scripts/slvt_share.py`, final netlists |
-| Banned instances | none | none in the 17 netlists from synthesis to route | cell-list report of the hand-off |
+| SLVT share per level | at most 25% | tile 0.27%, revision 2 top 0.01% (one cell) | `scripts/slvt_share.py`, final netlists |
+| Banned instances | none | none in the 20 netlists from synthesis to the ECO | `scripts/banned_cells.py` in `make signoff` |
 | Static IR drop, tile | 2.0% of the 3% | 0.87% | tile sign-off (typical SRAM views: estimate) |
-| Static IR drop, top | 1.0% of the 3% | 0.56% VDD, 0.59% VSS | top sign-off (estimate) |
-| Power at the workload | none | 515.7 mW (tiles 63.68 mW each) | top sign-off, TT (estimate) |
+| Static IR drop, top | 1.0% of the 3% | 0.56% VDD, 0.59% VSS | revision 2 sign-off (estimate) |
+| Power at the workload | none | 515.7 mW (tiles 63.68 mW each) | revision 2 sign-off, TT (estimate) |
 
 ## Size
 
@@ -161,9 +175,8 @@ Closed:
 - Revision 2 made as a functional ECO on release 1.1's routed top, within
   its targets (74 cells added of at most 100, 23 removed of at most 50, none
   moved), with its own sign-off configuration (`signoff/sd_top_rev2.toml`).
-- Releases 1.0 and 1.1 each signed off in one clean `make signoff` at the
-  release bars. Revision 2 passed a whole sign-off with
-  its record run.
+- Releases 1.0, 1.1 and 1.2 each signed off in one clean `make signoff` at
+  the release bars; in release 1.2 the lock check was judged in that run.
 - Hand-off set with stand-alone SDC, a manifest and the cell-list report
   (`make handoff`), now with the revision 2 top.
 - CI in three lanes (`runs/ci_lanes.rst`).
@@ -185,6 +198,9 @@ Open:
 - The power and drop figures rest on typical-only SRAM views (estimates).
 - The DRC deck runs on a sample of windows at each level, and ASAP7 has no
   LVS deck, so LVS traces metal and vias to the cells' pins.
+- CI's top lane is over the 20-minute aim on four cores: the whole run took
+  1,551 s on a clean clone of 3c58753, 1,413 s of it revision 2's bench,
+  coverage and mutants on two cores (`runs/ci_lanes.rst`, section 4).
 
 ## Building and testing
 
@@ -200,7 +216,9 @@ The test command is:
 
 It runs the model's self-test, a rebuild of the generated cases, the
 project's own checks on their bad inputs, the testbenches with coverage and
-mutants at both levels, the reset-unknowns check, the tile from synthesis
+mutants of the tile and of revision 2's top (the frozen top keeps its lock,
+design and bench checks, since its coverage and mutants were judged at
+release 1.1), the reset-unknowns check, the tile from synthesis
 through placement with its equivalence check, scan shift, floorplan,
 banned-cell and SLVT checks, and early sign-off on both levels, in three
 lanes side by side (`CI_JOBS` cores, default `nproc`). `.ci/run` calls it.
