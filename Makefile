@@ -336,10 +336,10 @@ rev2-source: $(REV2_SOURCE)/applied
 rev2-synth: $(REV2)/1_synth.v
 rev2: $(REV2)/6_final.gds $(foreach corner,$(CORNERS),$(REV2)/views/sd_top_$(corner).lib)
 
-# The tile and the pre-ECO top as make rebuilds them, against the routed
-# netlists and DEFs of release 1.1
-frozen-check: $(BUILD)/sd_tile/6_final.def $(BUILD)/sd_top/6_final.def
-	grep -v "^#" eco/release_1_1.md5 | md5sum --strict -c -
+# The tile, the pre-ECO top and revision 2 as make rebuilds them, against
+# the routed netlists and DEFs of releases 1.1 and 1.2
+frozen-check: $(BUILD)/sd_tile/6_final.def $(BUILD)/sd_top/6_final.def $(REV2)/6_final.def
+	set -o pipefail; grep -hv "^#" eco/release_1_1.md5 eco/rev2.md5 | md5sum --strict -c -
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -192,6 +192,18 @@ expect crosstalk_unannotated fail 'ERROR: [0-9]+ loaded drivers lack full parasi
 expect crosstalk_corner fail 'ERROR: no crosstalk bound is defined at corner TT' \
   "${crosstalk[@]}" CORNER=tt "${crosstalk_run[@]}"
 
+# Crosstalk target
+expect crosstalk_target_met pass 'every group at or above 0\.0 ps' \
+  python3 scripts/crosstalk_check.py "$cases/crosstalk_table_good.txt"
+expect crosstalk_target_missed fail 'setup SS +core_clk +-135\.1 +0\.0 +MISSED' \
+  python3 scripts/crosstalk_check.py "$cases/crosstalk_table_release_1_2.txt"
+expect crosstalk_target_no_hold fail 'has no FF table' \
+  python3 scripts/crosstalk_check.py "$cases/crosstalk_table_no_hold.txt"
+expect crosstalk_target_unparsed fail "line 6: cannot read '  hclk" \
+  python3 scripts/crosstalk_check.py "$cases/crosstalk_table_unparsed.txt"
+expect crosstalk_target_missing fail 'cannot read .*no_such.txt' \
+  python3 scripts/crosstalk_check.py "$scratch/no_such.txt"
+
 # ----------------------------------------------------------------------------
 # Hand-off constraints
 # ----------------------------------------------------------------------------
