@@ -331,6 +331,115 @@ $(REV2)/views/sd_top_%.lib: $(REV2)/stamps/views.md5
 
 $(REV2)/views/sd_top.lef: $(REV2)/views/sd_top_slow.lib
 
+# ----------------------------------------------------------------------------
+# Release 1.3: crosstalk ECO on the routed revision 2 top
+# ----------------------------------------------------------------------------
+# Revision 2's routed database is the start. Clock nets and the costliest
+# long nets get a wider-spacing rule and the drivers of failing stages are
+# resized (specification, section 8.1); the netlist's function is that of
+# revision 2.
+
+SI       := $(BUILD)/sd_top_si
+TILE_SI  := $(BUILD)/sd_tile_si
+SI_VIEWS := $(TILE_SI)/views
+SI_FIXES ?= spacing resize
+
+# The tile's ECO on release 1.1's routed tile: the port stages that the bound
+# finds slow are resized, with pins and outline unchanged
+$(TILE_SI)/stamps/eco.md5: $(BUILD)/sd_tile/6_final.odb $(BUILD)/sd_tile/6_final_slow.spef \
+    $(BUILD)/sd_tile/6_final_fast.spef $(sd_tile_CORNER_LIBS) constraints/sd_tile.sdc $(CELL_LIST) \
+    $(FLOW_COMMON) flow/common/si.tcl flow/sd_tile/setup.tcl flow/sd_tile_si/setup.tcl flow/sd_tile_si/si_eco.tcl
+
+$(TILE_SI)/6_final.odb: $(TILE_SI)/stamps/eco.md5
+	@mkdir -p $(TILE_SI)/logs
+	@echo "layout sd_tile crosstalk ECO"
+	@LEVEL=sd_tile BUILD_DIR=$(TILE_SI) START_DIR=$(BUILD)/sd_tile CELL_LIST=$(CELL_LIST) \
+	    MACRO_PLACE_HALO="$(sd_tile_HALO)" CORNERS="slow fast" $(LAYOUT_CMD) flow/sd_tile_si/si_eco.tcl \
+	    > $(TILE_SI)/logs/eco.log 2>&1 || { tail -20 $(TILE_SI)/logs/eco.log; false; }
+	$(call log_check,$(TILE_SI)/logs/eco.log,$(LAYOUT_LOG_FAIL))
+
+$(TILE_SI)/6_final.def $(TILE_SI)/6_final.v $(TILE_SI)/6_final_slow.spef $(TILE_SI)/6_final_fast.spef \
+    $(TILE_SI)/6_final_typical.spef: $(TILE_SI)/6_final.odb
+	@test -s $@
+
+$(TILE_SI)/stamps/gds.md5: $(TILE_SI)/6_final.def $(sd_tile_GDS) $(sd_tile_GDS_LEFS) flow/common/gds.py
+
+$(TILE_SI)/6_final.gds: $(TILE_SI)/stamps/gds.md5
+	@echo "gds sd_tile crosstalk ECO"
+	@DEF_FILE=$(TILE_SI)/6_final.def GDS_FILE=$@ DESIGN=sd_tile LEFS="$(sd_tile_GDS_LEFS)" \
+	    GDS_FILES="$(sd_tile_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
+	    $(GDS_CMD) flow/common/gds.py > $(TILE_SI)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TILE_SI)/logs/gds.log; rm -f $@; false; }
+
+$(TILE_SI)/stamps/views.md5: $(TILE_SI)/6_final.odb $(TILE_SI)/6_final_slow.spef \
+    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(SRAM_LIBS) constraints/sd_tile.sdc \
+    $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
+
+$(SI_VIEWS)/sd_tile_%.lib: $(TILE_SI)/stamps/views.md5
+	@mkdir -p $(TILE_SI)/logs
+	@echo "layout sd_tile crosstalk ECO views_$*"
+	@LEVEL=sd_tile BUILD_DIR=$(TILE_SI) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_tile_HALO)" \
+	    CORNER=$* SDC_VIEWS=1 $(LAYOUT_CMD) flow/common/views.tcl \
+	    > $(TILE_SI)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_SI)/logs/views_$*.log; false; }
+	$(call log_check,$(TILE_SI)/logs/views_$*.log,$(LAYOUT_LOG_FAIL))
+
+$(SI_VIEWS)/sd_tile.lef: $(SI_VIEWS)/sd_tile_slow.lib
+
+# The top's ECO, timed with the ECO'd tile's views
+
+$(SI)/stamps/eco.md5: $(REV2)/6_final.odb $(REV2)/6_final_slow.spef $(REV2)/6_final_fast.spef \
+    $(SLOW_LIBS) $(FAST_LIBS) $(SI_VIEWS)/sd_tile_slow.lib $(SI_VIEWS)/sd_tile_fast.lib $(SI_VIEWS)/sd_tile.lef \
+    constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/si.tcl flow/sd_top/setup.tcl \
+    flow/sd_top/clock.tcl flow/sd_top_si/setup.tcl flow/sd_top_si/si_eco.tcl
+
+$(SI)/6_final.odb: $(SI)/stamps/eco.md5
+	@mkdir -p $(SI)/logs
+	@echo "layout sd_top crosstalk ECO ($(SI_FIXES))"
+	@LEVEL=sd_top BUILD_DIR=$(SI) START_DIR=$(REV2) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_top_HALO)" \
+	    TILE_VIEWS=$(SI_VIEWS) CORNERS="slow fast" SI_FIXES="$(SI_FIXES)" \
+	    $(LAYOUT_CMD) flow/sd_top_si/si_eco.tcl \
+	    > $(SI)/logs/eco.log 2>&1 || { tail -20 $(SI)/logs/eco.log; false; }
+	$(call log_check,$(SI)/logs/eco.log,$(LAYOUT_LOG_FAIL))
+
+$(SI)/6_final.def $(SI)/6_final.v $(SI)/6_final_slow.spef $(SI)/6_final_fast.spef \
+    $(SI)/6_final_typical.spef: $(SI)/6_final.odb
+	@test -s $@
+
+SI_GDS      := $(KIT_GDS) $(TILE_SI)/6_final.gds
+SI_GDS_LEFS := $(KIT_LEFS) $(SI_VIEWS)/sd_tile.lef
+
+$(SI)/stamps/gds.md5: $(SI)/6_final.def $(SI_GDS) $(SI_GDS_LEFS) flow/common/gds.py
+
+$(SI)/6_final.gds: $(SI)/stamps/gds.md5
+	@echo "gds sd_top crosstalk ECO"
+	@DEF_FILE=$(SI)/6_final.def GDS_FILE=$@ DESIGN=sd_top LEFS="$(SI_GDS_LEFS)" \
+	    GDS_FILES="$(SI_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
+	    $(GDS_CMD) flow/common/gds.py > $(SI)/logs/gds.log 2>&1 \
+	    || { tail -20 $(SI)/logs/gds.log; rm -f $@; false; }
+
+# Views of the ECO'd top, one corner a run
+$(SI)/stamps/views.md5: $(SI)/6_final.odb $(SI)/6_final_slow.spef \
+    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(foreach corner,$(CORNERS),$(SI_VIEWS)/sd_tile_$(corner).lib) \
+    constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
+
+$(SI)/views/sd_top_%.lib: $(SI)/stamps/views.md5
+	@mkdir -p $(SI)/logs
+	@echo "layout sd_top crosstalk ECO views_$*"
+	@LEVEL=sd_top BUILD_DIR=$(SI) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_top_HALO)" \
+	    TILE_VIEWS=$(SI_VIEWS) CORNER=$* SDC_VIEWS=1 $(LAYOUT_CMD) flow/common/views.tcl \
+	    > $(SI)/logs/views_$*.log 2>&1 || { tail -20 $(SI)/logs/views_$*.log; false; }
+	$(call log_check,$(SI)/logs/views_$*.log,$(LAYOUT_LOG_FAIL))
+
+$(SI)/views/sd_top.lef: $(SI)/views/sd_top_slow.lib
+
+.PHONY: si si-crosstalk
+si: $(TILE_SI)/6_final.gds $(SI)/6_final.gds $(foreach corner,$(CORNERS),$(SI)/views/sd_top_$(corner).lib)
+
+# The bound of the ECO'd levels and its check against the target
+si-crosstalk: $(SI)/6_final_slow.spef $(SI)/6_final_fast.spef $(TILE_SI)/6_final_slow.spef
+	$(MAKE) --no-print-directory crosstalk TOP_BUILD=$(SI) TILE_BUILD=$(TILE_SI)
+	python3 scripts/crosstalk_check.py $(SI)/crosstalk/crosstalk.txt
+
 .PHONY: rev2 rev2-source rev2-synth frozen-check
 rev2-source: $(REV2_SOURCE)/applied
 rev2-synth: $(REV2)/1_synth.v
