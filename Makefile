@@ -334,69 +334,23 @@ $(REV2)/views/sd_top.lef: $(REV2)/views/sd_top_slow.lib
 # ----------------------------------------------------------------------------
 # Release 1.3: crosstalk ECO on the routed revision 2 top
 # ----------------------------------------------------------------------------
-# Revision 2's routed database is the start. Clock nets and the costliest
-# long nets get a wider-spacing rule and the drivers of failing stages are
-# resized (specification, section 8.1); the netlist's function is that of
-# revision 2.
+# Revision 2's routed database is the start. The costliest nets of the
+# stages that fail the bound get a wider-spacing rule and their slow drivers
+# are resized (specification, section 8.1); the function is revision 2's.
+# SI_FIXES leaves fixes out, for the attempts of the run record.
 
 SI       := $(BUILD)/sd_top_si
-TILE_SI  := $(BUILD)/sd_tile_si
-SI_VIEWS := $(TILE_SI)/views
 SI_FIXES ?= spacing resize
 
-# The tile's ECO on release 1.1's routed tile: the port stages that the bound
-# finds slow are resized, with pins and outline unchanged
-$(TILE_SI)/stamps/eco.md5: $(BUILD)/sd_tile/6_final.odb $(BUILD)/sd_tile/6_final_slow.spef \
-    $(BUILD)/sd_tile/6_final_fast.spef $(sd_tile_CORNER_LIBS) constraints/sd_tile.sdc $(CELL_LIST) \
-    $(FLOW_COMMON) flow/common/si.tcl flow/sd_tile/setup.tcl flow/sd_tile_si/setup.tcl flow/sd_tile_si/si_eco.tcl
-
-$(TILE_SI)/6_final.odb: $(TILE_SI)/stamps/eco.md5
-	@mkdir -p $(TILE_SI)/logs
-	@echo "layout sd_tile crosstalk ECO"
-	@LEVEL=sd_tile BUILD_DIR=$(TILE_SI) START_DIR=$(BUILD)/sd_tile CELL_LIST=$(CELL_LIST) \
-	    MACRO_PLACE_HALO="$(sd_tile_HALO)" CORNERS="slow fast" $(LAYOUT_CMD) flow/sd_tile_si/si_eco.tcl \
-	    > $(TILE_SI)/logs/eco.log 2>&1 || { tail -20 $(TILE_SI)/logs/eco.log; false; }
-	$(call log_check,$(TILE_SI)/logs/eco.log,$(LAYOUT_LOG_FAIL))
-
-$(TILE_SI)/6_final.def $(TILE_SI)/6_final.v $(TILE_SI)/6_final_slow.spef $(TILE_SI)/6_final_fast.spef \
-    $(TILE_SI)/6_final_typical.spef: $(TILE_SI)/6_final.odb
-	@test -s $@
-
-$(TILE_SI)/stamps/gds.md5: $(TILE_SI)/6_final.def $(sd_tile_GDS) $(sd_tile_GDS_LEFS) flow/common/gds.py
-
-$(TILE_SI)/6_final.gds: $(TILE_SI)/stamps/gds.md5
-	@echo "gds sd_tile crosstalk ECO"
-	@DEF_FILE=$(TILE_SI)/6_final.def GDS_FILE=$@ DESIGN=sd_tile LEFS="$(sd_tile_GDS_LEFS)" \
-	    GDS_FILES="$(sd_tile_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
-	    $(GDS_CMD) flow/common/gds.py > $(TILE_SI)/logs/gds.log 2>&1 \
-	    || { tail -20 $(TILE_SI)/logs/gds.log; rm -f $@; false; }
-
-$(TILE_SI)/stamps/views.md5: $(TILE_SI)/6_final.odb $(TILE_SI)/6_final_slow.spef \
-    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(SRAM_LIBS) constraints/sd_tile.sdc \
-    $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
-
-$(SI_VIEWS)/sd_tile_%.lib: $(TILE_SI)/stamps/views.md5
-	@mkdir -p $(TILE_SI)/logs
-	@echo "layout sd_tile crosstalk ECO views_$*"
-	@LEVEL=sd_tile BUILD_DIR=$(TILE_SI) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_tile_HALO)" \
-	    CORNER=$* SDC_VIEWS=1 $(LAYOUT_CMD) flow/common/views.tcl \
-	    > $(TILE_SI)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_SI)/logs/views_$*.log; false; }
-	$(call log_check,$(TILE_SI)/logs/views_$*.log,$(LAYOUT_LOG_FAIL))
-
-$(SI_VIEWS)/sd_tile.lef: $(SI_VIEWS)/sd_tile_slow.lib
-
-# The top's ECO, timed with the ECO'd tile's views
-
 $(SI)/stamps/eco.md5: $(REV2)/6_final.odb $(REV2)/6_final_slow.spef $(REV2)/6_final_fast.spef \
-    $(SLOW_LIBS) $(FAST_LIBS) $(SI_VIEWS)/sd_tile_slow.lib $(SI_VIEWS)/sd_tile_fast.lib $(SI_VIEWS)/sd_tile.lef \
-    constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/si.tcl flow/sd_top/setup.tcl \
+    $(sd_top_CORNER_LIBS) constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/si.tcl flow/sd_top/setup.tcl \
     flow/sd_top/clock.tcl flow/sd_top_si/setup.tcl flow/sd_top_si/si_eco.tcl
 
 $(SI)/6_final.odb: $(SI)/stamps/eco.md5
 	@mkdir -p $(SI)/logs
 	@echo "layout sd_top crosstalk ECO ($(SI_FIXES))"
 	@LEVEL=sd_top BUILD_DIR=$(SI) START_DIR=$(REV2) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_top_HALO)" \
-	    TILE_VIEWS=$(SI_VIEWS) CORNERS="slow fast" SI_FIXES="$(SI_FIXES)" \
+	    TILE_VIEWS=$(TILE_VIEWS) CORNERS="slow fast" SI_FIXES="$(SI_FIXES)" \
 	    $(LAYOUT_CMD) flow/sd_top_si/si_eco.tcl \
 	    > $(SI)/logs/eco.log 2>&1 || { tail -20 $(SI)/logs/eco.log; false; }
 	$(call log_check,$(SI)/logs/eco.log,$(LAYOUT_LOG_FAIL))
@@ -405,39 +359,37 @@ $(SI)/6_final.def $(SI)/6_final.v $(SI)/6_final_slow.spef $(SI)/6_final_fast.spe
     $(SI)/6_final_typical.spef: $(SI)/6_final.odb
 	@test -s $@
 
-SI_GDS      := $(KIT_GDS) $(TILE_SI)/6_final.gds
-SI_GDS_LEFS := $(KIT_LEFS) $(SI_VIEWS)/sd_tile.lef
-
-$(SI)/stamps/gds.md5: $(SI)/6_final.def $(SI_GDS) $(SI_GDS_LEFS) flow/common/gds.py
+$(SI)/stamps/gds.md5: $(SI)/6_final.def $(sd_top_GDS) $(sd_top_GDS_LEFS) flow/common/gds.py
 
 $(SI)/6_final.gds: $(SI)/stamps/gds.md5
 	@echo "gds sd_top crosstalk ECO"
-	@DEF_FILE=$(SI)/6_final.def GDS_FILE=$@ DESIGN=sd_top LEFS="$(SI_GDS_LEFS)" \
-	    GDS_FILES="$(SI_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
+	@DEF_FILE=$(SI)/6_final.def GDS_FILE=$@ DESIGN=sd_top LEFS="$(sd_top_GDS_LEFS)" \
+	    GDS_FILES="$(sd_top_GDS)" LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
 	    $(GDS_CMD) flow/common/gds.py > $(SI)/logs/gds.log 2>&1 \
 	    || { tail -20 $(SI)/logs/gds.log; rm -f $@; false; }
 
 # Views of the ECO'd top, one corner a run
 $(SI)/stamps/views.md5: $(SI)/6_final.odb $(SI)/6_final_slow.spef \
-    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(foreach corner,$(CORNERS),$(SI_VIEWS)/sd_tile_$(corner).lib) \
+    $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(foreach corner,$(CORNERS),$(TILE_VIEWS)/sd_tile_$(corner).lib) \
     constraints/sd_top.sdc $(CELL_LIST) $(FLOW_COMMON) flow/common/views.tcl
 
 $(SI)/views/sd_top_%.lib: $(SI)/stamps/views.md5
 	@mkdir -p $(SI)/logs
 	@echo "layout sd_top crosstalk ECO views_$*"
 	@LEVEL=sd_top BUILD_DIR=$(SI) CELL_LIST=$(CELL_LIST) MACRO_PLACE_HALO="$(sd_top_HALO)" \
-	    TILE_VIEWS=$(SI_VIEWS) CORNER=$* SDC_VIEWS=1 $(LAYOUT_CMD) flow/common/views.tcl \
+	    TILE_VIEWS=$(TILE_VIEWS) CORNER=$* SDC_VIEWS=1 $(LAYOUT_CMD) flow/common/views.tcl \
 	    > $(SI)/logs/views_$*.log 2>&1 || { tail -20 $(SI)/logs/views_$*.log; false; }
 	$(call log_check,$(SI)/logs/views_$*.log,$(LAYOUT_LOG_FAIL))
 
 $(SI)/views/sd_top.lef: $(SI)/views/sd_top_slow.lib
 
 .PHONY: si si-crosstalk
-si: $(TILE_SI)/6_final.gds $(SI)/6_final.gds $(foreach corner,$(CORNERS),$(SI)/views/sd_top_$(corner).lib)
+si: $(SI)/6_final.gds $(foreach corner,$(CORNERS),$(SI)/views/sd_top_$(corner).lib)
 
-# The bound of the ECO'd levels and its check against the target
-si-crosstalk: $(SI)/6_final_slow.spef $(SI)/6_final_fast.spef $(TILE_SI)/6_final_slow.spef
-	$(MAKE) --no-print-directory crosstalk TOP_BUILD=$(SI) TILE_BUILD=$(TILE_SI)
+# The bound of the ECO'd top with release 1.1's tile, and its check against
+# the target
+si-crosstalk: $(SI)/6_final_slow.spef $(SI)/6_final_fast.spef
+	$(MAKE) --no-print-directory crosstalk TOP_BUILD=$(SI)
 	python3 scripts/crosstalk_check.py $(SI)/crosstalk/crosstalk.txt
 
 .PHONY: rev2 rev2-source rev2-synth frozen-check
@@ -487,7 +439,8 @@ runs/%_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl
 	    || { tail -20 $(BUILD)/$*/logs/picture.log; false; }
 
 # Routed layouts, and a small one of the top for the README
-route-pictures: runs/sd_tile_route.png runs/sd_top_route.png runs/sd_top_small.png runs/sd_top_rev2_patch.png
+route-pictures: runs/sd_tile_route.png runs/sd_top_route.png runs/sd_top_small.png runs/sd_top_rev2_patch.png \
+    runs/sd_top_si_changes.png
 
 runs/%_route.png: $(BUILD)/%/6_final.def flow/common/picture.tcl
 	@echo "picture $* routed"
@@ -502,6 +455,12 @@ runs/sd_top_small.png: $(BUILD)/sd_top/6_final.def flow/common/picture.tcl
 	    || { tail -20 $(BUILD)/sd_top/logs/picture_small.log; false; }
 
 # The cells that revision 2's ECO added, with their nets and the tiles
+runs/sd_top_si_changes.png: $(SI)/6_final.def flow/sd_top_si/picture.tcl
+	@echo "picture sd_top crosstalk ECO"
+	@DEF_FILE=$(SI)/6_final.def CHANGES=$(SI)/reports/8_eco_changes.txt IMAGE=$@ LEFS="$(sd_top_LEFS)" \
+	    $(VIEWER_CMD) flow/sd_top_si/picture.tcl > $(SI)/logs/picture_changes.log 2>&1 \
+	    || { tail -20 $(SI)/logs/picture_changes.log; false; }
+
 runs/sd_top_rev2_patch.png: $(REV2)/6_final.def flow/sd_top_rev2/picture.tcl
 	@echo "picture sd_top revision 2 patch"
 	@DEF_FILE=$(REV2)/6_final.def CHANGES=$(REV2)/reports/7_eco_changes.txt IMAGE=$@ LEFS="$(sd_top_LEFS)" \
@@ -547,9 +506,10 @@ $(HANDOFF)/$(1)_func.sdc $(HANDOFF)/$(1)_shift.sdc: $(2)/6_final.v $(2)/6_final_
 	    > $(HANDOFF)/logs/$(1)_$(mode)_sdc.log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)_$(mode)_sdc.log; exit 1; };)
 endef
 
-# The hand-off carries the revision 2 top and the unchanged tile
+# The hand-off carries the revision 2 top after its crosstalk ECO and the
+# unchanged tile
 HANDOFF_SOURCE_sd_tile := $(BUILD)/sd_tile
-HANDOFF_SOURCE_sd_top  := $(REV2)
+HANDOFF_SOURCE_sd_top  := $(SI)
 $(foreach level,$(LEVELS),$(eval $(call handoff_sdc,$(level),$(HANDOFF_SOURCE_$(level)))))
 
 # $(1) level, $(2) its build folder
@@ -600,14 +560,14 @@ cell-report-record: cell-report
 	   sed 1d $(CELL_REPORT)/banned_instances.txt; } > runs/cell_list_report.txt
 	@echo "wrote runs/cell_list_report.txt"
 
-handoff: $(BUILD)/sd_tile/6_final.gds $(REV2)/6_final.gds views \
-    $(foreach corner,$(CORNERS),$(REV2)/views/sd_top_$(corner).lib) $(REV2)/views/sd_top.lef \
+handoff: $(BUILD)/sd_tile/6_final.gds $(SI)/6_final.gds views \
+    $(foreach corner,$(CORNERS),$(SI)/views/sd_top_$(corner).lib) $(SI)/views/sd_top.lef \
     $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 	@mkdir -p $(HANDOFF)
 	@{ echo "# MANIFEST.txt: written by the Makefile's handoff step"; \
 	   echo "# commit $(COMMIT), build folder $(realpath $(BUILD)), $$(date -u +%Y-%m-%dT%H:%MZ)"; \
-	   echo "# sd_top revision 2 (STATUS.IDLE, ID 0x52534402), an ECO on release 1.1's top;"; \
-	   echo "# sd_tile unchanged from release 1.1"; \
+	   echo "# release 1.3: sd_top revision 2 (STATUS.IDLE, ID 0x52534402) after its crosstalk"; \
+	   echo "# ECO, on release 1.1's top; sd_tile unchanged from release 1.1"; \
 	   printf '%-22s %-40s %s\n' "# file" "built as" "md5"; } > $(HANDOFF)/MANIFEST.txt
 	$(call handoff_level,sd_tile,$(HANDOFF_SOURCE_sd_tile))
 	$(call handoff_level,sd_top,$(HANDOFF_SOURCE_sd_top))
@@ -635,7 +595,7 @@ NETLIST_STAGES := 1_synth 2_floorplan 2_pdn 3_place 4_cts 5_1_grt 5_2_route
 sd_tile_NETLIST_STAGES := $(NETLIST_STAGES) 6_final
 sd_top_NETLIST_STAGES  := $(NETLIST_STAGES) 5_3_eco 6_final
 NETLISTS = $(foreach level,$(LEVELS),$(foreach stage,$($(level)_NETLIST_STAGES),$(BUILD)/$(level)/$(stage).v)) \
-    $(foreach stage,1_synth 7_eco 6_final,$(REV2)/$(stage).v)
+    $(foreach stage,1_synth 7_eco 6_final,$(REV2)/$(stage).v) $(foreach stage,8_eco 6_final,$(SI)/$(stage).v)
 
 # Each check of the sign-off runs even when one before it failed; the target
 # fails at the end if any did
@@ -651,25 +611,27 @@ SIGNOFF_JOBS ?= $(shell nproc)
 # --release for the release run
 SIGNOFF_ARGS ?=
 
-# The pre-ECO top is not signed off again: frozen-check shows that make
-# rebuilt it byte for byte as release 1.1, which was signed off.
+# The pre-ECO top and revision 2 are not signed off again: frozen-check
+# shows that make rebuilt them byte for byte as releases 1.1 and 1.2, which
+# were signed off, and no other configuration's levels check reads them.
 signoff:
 	$(MAKE) clean
 	$(MAKE) handoff
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed.txt
-	$(call signoff_step,release 1.1 rebuilt,$(MAKE) --no-print-directory frozen-check)
+	$(call signoff_step,releases 1.1 and 1.2 rebuilt,$(MAKE) --no-print-directory frozen-check)
 	$(call signoff_step,sign-off sd_tile,signoff run signoff/sd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sd_tile)
-	$(call signoff_step,sign-off sd_top_rev2,signoff run signoff/sd_top_rev2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sd_top_rev2)
+	$(call signoff_step,sign-off sd_top_si,signoff run signoff/sd_top_si.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sd_top_si)
 	$(call signoff_step,flat timing SS,$(call flat_timing,SS,slow))
 	$(call signoff_step,flat timing FF,$(call flat_timing,FF,fast))
+	$(call signoff_step,crosstalk bound,$(MAKE) --no-print-directory si-crosstalk)
 	$(call signoff_step,equivalence routed sd_tile,$(MAKE) --no-print-directory equiv-final)
-	$(call signoff_step,floorplan checks,$(MAKE) --no-print-directory sd_tile-floorplan-check sd_top-floorplan-check rev2-floorplan-check)
-	$(call signoff_step,scan shift routed,$(MAKE) --no-print-directory scan-shift-tile rev2-scan-shift SCAN_SHIFT_STAGE=6_final)
-	$(call signoff_step,reset unknowns routed,$(MAKE) --no-print-directory xprop-netlist rev2-xprop XPROP_STAGE=6_final)
+	$(call signoff_step,floorplan checks,$(MAKE) --no-print-directory sd_tile-floorplan-check sd_top-floorplan-check si-floorplan-check)
+	$(call signoff_step,scan shift routed,$(MAKE) --no-print-directory scan-shift-tile si-scan-shift SCAN_SHIFT_STAGE=6_final)
+	$(call signoff_step,reset unknowns routed,$(MAKE) --no-print-directory xprop-netlist si-xprop XPROP_STAGE=6_final)
 	$(call signoff_step,banned cells,python3 scripts/banned_cells.py $(NETLISTS))
 	$(call signoff_step,SLVT share sd_tile,python3 scripts/slvt_share.py $(BUILD)/sd_tile/6_final.v --limit 25)
-	$(call signoff_step,SLVT share sd_top_rev2,python3 scripts/slvt_share.py $(REV2)/6_final.v --limit 25)
-	$(call signoff_step,hold buffers by end,$(MAKE) --no-print-directory hold-report HOLD_REPORT_NETLISTS="$(BUILD)/sd_tile/6_final.v $(REV2)/6_final.v")
+	$(call signoff_step,SLVT share sd_top_si,python3 scripts/slvt_share.py $(SI)/6_final.v --limit 25)
+	$(call signoff_step,hold buffers by end,$(MAKE) --no-print-directory hold-report HOLD_REPORT_NETLISTS="$(BUILD)/sd_tile/6_final.v $(SI)/6_final.v")
 	@if [ -s $(BUILD)/signoff/failed.txt ]; then echo "failed:"; cat $(BUILD)/signoff/failed.txt; false; fi
 	@echo "signoff: every step passed"
 
@@ -757,7 +719,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cells $(REV2) $(BUILD)/eco
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/cells $(REV2) $(SI) $(BUILD)/eco
 
 # ----------------------------------------------------------------------------
 # Static drop study of the top grid
@@ -837,6 +799,21 @@ rev2-xprop:
 
 rev2-floorplan-check: $(REV2)/6_final.odb
 	python3 scripts/check_floorplan.py --level top --def $(REV2)/6_final.def \
+	    --lef $(TILE_VIEWS)/sd_tile.lef --scan stitched --min-routing-layer M1 \
+	    --max-routing-layer $(call layers_of,sd_top) --halo $(sd_top_HALO)
+
+.PHONY: si-scan-shift si-xprop si-floorplan-check
+si-scan-shift:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py --level top \
+	    --def $(SI)/6_final.def --tile-def $(BUILD)/sd_tile/6_final.def \
+	    --tile-lef $(TILE_VIEWS)/sd_tile.lef --out $(BUILD)/dft/scan_sd_top_si
+
+si-xprop:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop.py --level top --netlist $(SI)/6_final.v \
+	    --tile-netlist $(BUILD)/sd_tile/6_final.v --out $(BUILD)/dft/xprop_sd_top_si
+
+si-floorplan-check: $(SI)/6_final.odb
+	python3 scripts/check_floorplan.py --level top --def $(SI)/6_final.def \
 	    --lef $(TILE_VIEWS)/sd_tile.lef --scan stitched --min-routing-layer M1 \
 	    --max-routing-layer $(call layers_of,sd_top) --halo $(sd_top_HALO)
 

@@ -72,11 +72,14 @@ flow_lane() {
 
 # The top's RTL. Release 1.1's top is frozen and its coverage and mutants
 # were judged at that release, so its lane keeps lock, design and bench and
-# gives the mutant time to revision 2, whose patch make applies first.
+# gives the mutant time to revision 2, whose patch make applies first. The
+# crosstalk ECO's configuration has revision 2's RTL and bench, so it runs
+# lock and design only.
 top_lane() {
   step signoff-top-rtl   signoff run signoff/sd_top.toml --only lock,design,bench -j "$half" --out "$OUT/signoff_top"
   step rev2-source       make --no-print-directory rev2-source
   step signoff-rev2-rtl  signoff run signoff/sd_top_rev2.toml --only lock,design,bench,coverage,mutants -j "$half" --out "$OUT/signoff_rev2"
+  step signoff-si-rtl    signoff run signoff/sd_top_si.toml --only lock,design -j "$half" --out "$OUT/signoff_si"
 }
 
 # run_lane NAME CORES

@@ -21,12 +21,12 @@ sdc  = ["constraints/sd_top.sdc"]
 name = "shift"
 sdc  = ["constraints/sd_top.sdc"]
 
-# Hardened tile after its crosstalk ECO, and memories
+# Hardened tile and memories
 [[macro]]
 name = "sd_tile"
-lef  = "build/sd_tile_si/views/sd_tile.lef"
-gds  = "build/sd_tile_si/6_final.gds"
-lib  = { slow = "build/sd_tile_si/views/sd_tile_slow.lib", typical = "build/sd_tile_si/views/sd_tile_typical.lib", fast = "build/sd_tile_si/views/sd_tile_fast.lib" }
+lef  = "build/sd_tile/views/sd_tile.lef"
+gds  = "build/sd_tile/6_final.gds"
+lib  = { slow = "build/sd_tile/views/sd_tile_slow.lib", typical = "build/sd_tile/views/sd_tile_typical.lib", fast = "build/sd_tile/views/sd_tile_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -106,11 +106,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = RESIZED
+max    = 406
 
 [[goal]]
 figure = "cells_moved"
-max    = MOVED
+max    = 400
 
 [[goal]]
 figure = "nets_rerouted"

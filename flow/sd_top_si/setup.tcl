@@ -16,7 +16,9 @@ set length_rule_um 172
 set fixes [expr {[info exists ::env(SI_FIXES)] ? $::env(SI_FIXES) : {spacing resize}}]
 
 # Twice the spacing on every signal layer of the top. The north band's
-# busiest section has 428 spare tracks, and a ruled net takes two.
+# busiest section has 428 spare tracks, and a ruled net takes two. The clock
+# nets get no rule: the clock's part of the bound's loss is small and helps
+# the broadcast bus, and the rule on them cost 12 ps of hold at FF.
 set ndr_name      XT_SPACE2
 set ndr_spacing   {M2:M7 *2}
 set ndr_data_nets 214

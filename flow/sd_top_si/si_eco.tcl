@@ -80,8 +80,9 @@ puts "SI ECO: [llength $failing] endpoints fail at the bound, [dict size $target
 # ----------------------------------------------------------------------------
 # Wider spacing
 # ----------------------------------------------------------------------------
-# Clock nets first, then the target nets by coupling per track, within the
-# spare tracks of the north band, where the bus runs.
+# The target nets with the most coupling, within the spare tracks of the
+# north band, where the bus runs. The clock nets take the rule only when
+# ndr_clocks is set.
 
 set ndr_nets {}
 if {"spacing" in $fixes} {
