@@ -733,22 +733,87 @@ layers (``scripts/repeater_spacing.py``): 168 um for BUFx4f on M6, at
 0.558 ps per um and a slew of about 117 ps, and 180 um on M7. The repair cuts
 wires longer than 172 um, within 0.1% of the least delay on M6. Slew and
 capacitance are repaired to the Liberty and SDC limits with a tenth of each
-kept in hand for detailed routing and extraction.
+kept in hand for detailed routing and extraction. The layout tool's own
+crosstalk cures, which gave every net into or over a tile an edge of about
+71 ps and made most of release 1.0's 7,285 repair buffers, are off at the
+top.
 
-Crosstalk is not analysed by the sign-off run, and no limit of this
-specification or of the Liberty views bounds it: the tile's views allow
-edges of up to 320 ps at its pins. The layout tool's own crosstalk cures,
-which gave every net into or over a tile an edge of about 71 ps and made
-most of release 1.0's 7,285 repair buffers after global routing, are
-therefore off at the top. Edges into the tiles are held by the Liberty
-limits alone.
+The plan above fixes a spacing only. The repeaters on the buses are not the
+length repair's: setup repair after placement and global routing rebuffers
+the bus paths with inverter pairs sized for the slack at nominal coupling,
+with area priced, so revision 2's top has 7,270 such cells, most of them
+INVx2 to INVx6, on segments of 60 to 120 um. They meet every limit and the
+clock, but nothing bounded their edges, and under the crosstalk bound an
+INVx2 on 95 um of M6 gives a 239 ps edge. The plan, not the layout, was
+incomplete. Release 1.3 adds the edge rule below, and its ECO resizes the
+drivers that break it.
 
-Crosstalk is bounded outside the sign-off run by flat timing of the routed
-levels with the coupling capacitance of their parasitics scaled
-(``make crosstalk``): counted twice for setup at SS, with every aggressor
-switching against the victim, and not at all for hold at FF. The bound
-takes no timing windows into account, so it is pessimistic, and no limit
-judges it. Its figures are recorded with each release.
+Crosstalk is bounded by flat timing of the routed levels with the coupling
+capacitance of their parasitics scaled (``make crosstalk``): counted twice
+for setup at SS, with every aggressor switching against the victim, and not
+at all for hold at FF. The bound takes no timing windows into account, so it
+is pessimistic. Its target is 0 ps on ``core_clk``, ``hclk`` and the
+max-delay group at SS and on every clock at FF, and ``make signoff`` checks it
+(``scripts/crosstalk_check.py``). The sign-off run itself does not analyse
+crosstalk.
+
+The bound's failing endpoints on revision 2 fall into the following classes
+(``scripts/crosstalk_classes.tcl``, ``runs/crosstalk_eco.rst``). The clock
+part is the change of capture less launch clock delay from nominal coupling
+to the bound, summed over the class, so a positive value is slack that the
+clock nets' coupling gives.
+
+==================  =========  ==========  ===========  ===========
+Class               Endpoints  Worst       Total        Clock part
+==================  =========  ==========  ===========  ===========
+broadcast bus       211        -135.1 ps   -9,103.8 ps  +3,553.7 ps
+merge path          89         -120.3 ps   -3,021.6 ps  -1,522.0 ps
+top internal        4          -108.8 ps   -162.0 ps    +15.0 ps
+fabric clock        1          -22.1 ps    -22.1 ps     +0.3 ps
+inside a tile       0
+port paths          0
+hold at FF          0
+==================  =========  ==========  ===========  ===========
+
+The causes and fixes by class are as follows.
+
+- Broadcast bus and merge path: repeater nets of 60 to 120 um, mostly on M6
+  and M4, with 58 to 71% of their wire capacitance to neighbours, driven by
+  INVx2 to INVx4 and BUFx2 to BUFx3 with edges of 180 to 350 ps at the bound.
+  Fixed by the spacing rule on the nets with the most coupling and by the
+  edge rule on their drivers. The last stages inside the tiles (an INVx1 in
+  front of each output buffer, a BUFx2 behind each configuration input) cost
+  up to 60 ps each.
+- Top internal: long M2 nets of the dealer's write path, fixed as above.
+- Fabric clock: revision 2's copied cones of ``ahb_rdata[2:0]`` run across
+  the west end of the strip with gates of xp5 drive, fixed by the edge rule.
+- Clock nets: their coupling is not a large part of the loss. It gives the
+  broadcast bus about 17 ps per endpoint and takes as much from the merge
+  path, so the clock nets get no rule. Ruling all 413 of them lost 25 ps of
+  the bound and 12 ps of hold at FF (``runs/crosstalk_eco.rst``).
+
+The ECO's rules for long nets of the top are these.
+
+- Edge rule: on a stage of a path that fails the bound, the edge at every
+  load is at most 117 ps at the bound, the edge of the plan's BUFx4f line
+  with no coupling. The driver takes the smallest cell of its own function
+  and threshold that meets it. Hold buffers keep their size.
+- Spacing rule: twice the minimum spacing on M2 to M7 for the target nets
+  with the most coupling, as many as the spare tracks allow. The north
+  band's busiest section has 428 spare tracks and the south band's 505, and
+  a ruled wire takes two, so 214 nets are ruled. Over the tiles only M6 is
+  free (1,611 tracks), since the tiles' obstructions cover M2 to M5 and the
+  supply straps half of M7.
+- Buffers only on a stage longer than the plan's 172 um. No failing stage
+  is that long, so the ECO adds none.
+
+The crosstalk ECO (``flow/sd_top_si/si_eco.tcl``) works on revision 2's routed
+top: it times setup at the bound, lists the target drivers (406), rules 214
+nets, resizes the drivers that break the edge rule, legalises them with every
+other cell locked, reroutes the changed nets and extracts the result. Its
+goals follow from the rules: no cell added or removed, at most the 406
+listed drivers resized, and at most 400 cells moved, since only resized cells
+may move.
 
 9. Verification
 ===============

@@ -192,6 +192,24 @@ expect crosstalk_unannotated fail 'ERROR: [0-9]+ loaded drivers lack full parasi
 expect crosstalk_corner fail 'ERROR: no crosstalk bound is defined at corner TT' \
   "${crosstalk[@]}" CORNER=tt "${crosstalk_run[@]}"
 
+# Crosstalk by class: the bound's table of the failing case above is the
+# reference, and a table one figure off must stop the script
+classes=("${crosstalk[@]}" TOP_SDC=$cases/flat_top_fast.sdc OUTPUT_DIR=$scratch/classes)
+classes_run=(sta -no_init -no_splash -threads 2 -exit scripts/crosstalk_classes.tcl)
+sed -E 's/^(  core_clk +-?[0-9.]+ +)-?[0-9.]+/\1-999.9/' "$scratch/crosstalk_negative_slack.log" \
+  > "$scratch/crosstalk_table_off.log"
+expect crosstalk_classes_fast pass 'core_clk +(-?[0-9.]+) +\1 ' \
+  "${classes[@]}" BOUND_TABLE=$scratch/crosstalk_negative_slack.log "${classes_run[@]}"
+expect crosstalk_classes_mismatch fail 'ERROR: worst setup slack of group core_clk differs' \
+  "${classes[@]}" BOUND_TABLE=$scratch/crosstalk_table_off.log "${classes_run[@]}"
+expect crosstalk_classes_no_table fail 'ERROR: cannot read .*no_such.txt' \
+  "${classes[@]}" BOUND_TABLE=$scratch/no_such.txt "${classes_run[@]}"
+
+# Net geometry
+expect net_geometry_unknown_net fail 'has no net no_such_net' \
+  python3 scripts/net_geometry.py nets --def "$cases/good_top.def" --spef "$cases/crosstalk_top.spef" \
+  --lef "$kit/lef/asap7_tech_1x_201209.lef" no_such_net
+
 # Crosstalk target
 expect crosstalk_target_met pass 'every group at or above 0\.0 ps' \
   python3 scripts/crosstalk_check.py "$cases/crosstalk_table_good.txt"
