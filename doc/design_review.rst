@@ -335,3 +335,113 @@ the test or run that covers it (``sd_top_tb`` of revision 2, run by
        then.
      - ``+test=idle`` (single vectors held on ``llr_`` and released 1 to
        10 edges before a snapshot)
+
+5. Release 1.3 review
+=====================
+
+The crosstalk closure of revision 2 was reviewed before the work began,
+against the block implementation specification, the change request and the
+released project (rows XT-01 to XT-08), and release 1.2 itself was reviewed
+for the findings D1 to D4. The last column names the test or run that covers
+each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - XT-01
+     - The bound script exits 0 whatever it reads, and the bound was outside
+       ``make signoff``, so an ECO that moved -135.1 ps to -90 ps would have
+       met every clause.
+     - high
+     - ``make signoff`` runs the bound as an own step, and
+       ``scripts/crosstalk_check.py`` fails it below 0 ps in any group. A
+       miss after three attempts is a pending row, and the README says so.
+     - ``scripts/test_checks.sh`` (release 1.2's table fails); the release
+       1.3 run
+   * - XT-02
+     - The tiles take 509.4 of 515.7 mW, so a cap on the total power would
+       let the top's own 6.26 mW rise by 82%, and resizing was unbounded.
+     - high
+     - The top's own power may rise by 10% and each tile's by 1%; the
+       ``cells_resized`` goal equals the 406 drivers that the diagnosis
+       lists.
+     - goals of ``signoff/sd_top_si.toml``; ``runs/crosstalk_eco.rst``
+   * - XT-03
+     - A ruled wire takes two tracks and a shield three, and ruling all 174
+       wires of one side of the bus needs more than the north band has.
+     - high
+     - The spare tracks are counted by band and over the tiles, and 214
+       nets are ruled, half the 428 spare tracks at the north band's
+       busiest section.
+     - ``runs/crosstalk_eco.rst``, sections 1.4 and 3
+   * - XT-04
+     - Leaving the unchanged tile out of the release run fails the top's
+       ``levels`` check, which needs the tile's whole run.
+     - high
+     - The tile's configuration always runs; only the pre-ECO top and
+       revision 2, which no ``levels`` check reads, are left out.
+     - the release 1.3 run
+   * - XT-05
+     - The new configuration repeating revision 2's bench, coverage and
+       mutants would add about 2,800 core-seconds to CI.
+     - high
+     - In CI ``signoff/sd_top_si.toml`` runs lock and design only.
+     - ``runs/ci_lanes.rst``
+   * - XT-06
+     - The costliest net of the bound lies in a tile, but the tile's ECO was
+       allowed only where paths inside a tile fail.
+     - low
+     - The tile's ECO was tried as well (attempt 3). It gained nothing on
+       the worst path, so the release keeps release 1.1's tile.
+     - ``runs/crosstalk_eco.rst``, section 2
+   * - XT-07
+     - The bound script gives only the worst path per group, so counts by
+       class need a second script that could disagree with it.
+     - low
+     - ``scripts/crosstalk_classes.tcl`` reproduces the bound's worst slack
+       per group within 0.05 ps and stops beyond 0.1 ps.
+     - ``scripts/test_checks.sh`` (a table one figure off stops it)
+   * - XT-08
+     - ``eco/release_1_1.md5`` is locked, so revision 2's sums could not be
+       added to it.
+     - low
+     - Revision 2's sums are in ``eco/rev2.md5``, which ``make
+       frozen-check`` also reads.
+     - ``make frozen-check`` in the release run
+   * - D1
+     - The plan derives BUFx4f at 168 um, and the built bus has INVx2 and
+       INVx3 with edges of up to 233 ps.
+     - medium
+     - The plan was incomplete: it fixed a spacing for the length repair,
+       while setup repair placed the bus repeaters with no edge rule.
+       Section 8.1 now holds a 117 ps edge rule at the bound, and the ECO
+       resized the 362 drivers that broke it.
+     - ``runs/crosstalk_eco.rst``, sections 1.3 and 3
+   * - D2
+     - No clock net has a spacing or width rule.
+     - medium
+     - The diagnosis gives the clock's part of the loss (a gain of about
+       17 ps per broadcast endpoint, a loss as large on the merge path), and
+       a rule on all 413 clock nets lost 25 ps of the bound and 12 ps of
+       hold at FF, so the clock nets keep no rule.
+     - ``runs/crosstalk_eco.rst``, attempt 1a
+   * - D3
+     - ``.ci/run`` took 1,551 s on four cores beside a release run, about
+       4,750 core-seconds of work.
+     - medium
+     - The new configuration runs lock and design only in CI, and CI is to
+       be measured at four cores and at the default on an idle machine.
+     - ``runs/ci_lanes.rst``
+   * - D4
+     - The revision 2 patch picture shows the west half of the strip at a
+       scale at which the new cells can't be told apart.
+     - low
+     - The crosstalk ECO's picture shows 100 um of the south band at
+       0.03 um a pixel, with the resized cells and ruled nets alone.
+     - ``runs/sd_top_si_changes.png``

@@ -582,3 +582,29 @@ A full load still takes 6,229 shift cycles. The top has 5,117 scan flops of
 its own. Test patterns of revision 1 must be regenerated, since chains 1, 2,
 5, 8, 12, 14 and 16 have one flop more and invert where they did not.
 
+
+10. Release 1.3
+===============
+
+Release 1.3 hands over revision 2 of the top after a crosstalk ECO on its
+routed database (specification, section 8.1). The ECO resized 362 drivers
+of the bus and dealer paths to larger cells of the same function and
+threshold, and rerouted 214 nets under a rule of twice the minimum spacing.
+It added and removed no cell and changed no flop, so function, registers,
+pins, pin shapes and order, outline, clocks, supply grid and scan chains are
+those of revision 2, and the tile is release 1.1's. For integration the
+following differ.
+
+============================  =================================================
+Item                          Release 1.3
+============================  =================================================
+pins                          none changed
+scan chains                   unchanged, as in section 9
+timing views                  written again from the ECO's parasitics, one
+                              corner a session
+hand-off set                  ``make handoff`` writes the ECO'd top with the
+                              release 1.1 tile, and the manifest names release
+                              1.3
+crosstalk                     the bound of ``make crosstalk`` is -109.3 ps of
+                              setup on ``core_clk`` at SS, a target missed
+============================  =================================================
