@@ -48,6 +48,8 @@ Run                            Level    Stage      WNS ps   TNS ps      Hold ps 
 ``area_power_recovery``, aft.  sd_top   extracted  +21.9    0           +13.1    8         0      3,228.9   77.6
 ``eco_rev2``, before           sd_top   extracted  +21.9    0           +13.1    n/a       0      3,228.9   77.6
 ``eco_rev2``, after            sd_top   extracted  +21.8    0           +13.1    n/a       0      3,235.0   77.7
+``crosstalk_eco``, before      sd_top   extracted  +21.8    0           +13.1    n/a       0      3,235.0   77.7
+``crosstalk_eco``, after       sd_top   extracted  +21.6    0           +13.1    116       0      3,261.9   77.7
 =============================  =======  =========  =======  ==========  =======  ========  =====  ========  ======
 
 In ``tile_routing``, before, detailed routing found no way into 851 macro
@@ -68,7 +70,10 @@ tracks, where the ``top_ir_drop`` row gives the first pass) and the build of
 commit 1738393, with the scan chains in clock-tree order, the top's
 repeaters by plan and its new bands. The ``eco_rev2`` rows are release
 1.1's routed top, rebuilt by make, and revision 2 after its functional ECO,
-whose incremental routing reports no overflow.
+whose incremental routing reports no overflow. The ``crosstalk_eco`` rows
+are revision 2, rebuilt by make, and the top after its crosstalk ECO (commit
+3ecc746), whose incremental routing ends 116 tracks over the router's
+reserve on 78 gcell edges, all with free tracks.
 
 The following records give the causes and fixes.
 
@@ -103,6 +108,8 @@ The following records give the causes and fixes.
 - ``area_power_recovery.rst``: hold buffers on the scan paths, the top's
   repeaters and its bands, with the attempts of each (release 1.1).
 - ``release_1_1.rst``: the release run of release 1.1.
+- ``crosstalk_eco.rst``: the crosstalk bound of revision 2 by class, three
+  attempts at closing it by ECO, and the ECO that release 1.3 keeps.
 - ``eco_rev2.rst``: revision 2 of the top as a functional ECO on release
   1.1's routed top.
 - ``release_1_2.rst``: the release run of release 1.2, and the crosstalk
