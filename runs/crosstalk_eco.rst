@@ -198,6 +198,21 @@ top alone, hold at FF          +13.1 ps     +13.1 ps
 cell area                      3,235.0 um2  3,261.9 um2
 =============================  ===========  ===========
 
+The following table gives the failing setup endpoints of the bound by class
+before and after the ECO (``scripts/crosstalk_classes.tcl``).
+
+==================  ======================  ======================
+Class               Revision 2              ECO
+==================  ======================  ======================
+broadcast bus       211, -135.1 ps          168, -109.3 ps
+                    (total -9,103.8 ps)     (total -6,585.3 ps)
+merge path          89, -120.3 ps           18, -52.2 ps
+                    (total -3,021.6 ps)     (total -314.5 ps)
+top internal        4, -108.8 ps            0
+fabric clock        1, -22.1 ps             0
+all                 305 (-12,309.5 ps)      186 (-6,899.8 ps)
+==================  ======================  ======================
+
 4. Not checked
 ==============
 

@@ -46,3 +46,21 @@ sd_top_rev2,synth_cells,10071
 sd_top_rev2,throughput_mvectors_per_s,151.429
 sd_top_rev2,timed_endpoints,23894
 sd_top_rev2,wire_length_um,609667
+sd_top_si,bench_idle_bound_hclk_edges,10
+sd_top_si,bench_idle_core_release_hclk_edges,14
+sd_top_si,bench_idle_hreset_hclk_edges,12
+sd_top_si,bench_tile_interval_cycles,56
+sd_top_si,cell_area_um2,3261.9
+sd_top_si,core_area_um2,211364
+sd_top_si,die_area_um2,214381
+sd_top_si,excepted_endpoints,412
+sd_top_si,exceptions,8
+sd_top_si,hold_slack_ns,0.013098
+sd_top_si,max_delays_ns,0.943
+sd_top_si,period_ns,0.943
+sd_top_si,power_mw,515.713
+sd_top_si,setup_slack_ns,0.021754
+sd_top_si,synth_cells,10071
+sd_top_si,throughput_mvectors_per_s,151.429
+sd_top_si,timed_endpoints,23894
+sd_top_si,wire_length_um,613410

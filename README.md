@@ -12,6 +12,40 @@ list at 1.06 GHz (943 ps) at the SS corner.
 
 ![Routed top level](runs/sd_top_small.png)
 
+## Release 1.3
+
+Release 1.3 carries revision 2 of the top after a crosstalk ECO on its
+routed database. The function, the RTL, the testbenches, the ports, the
+pins, the outline, the scan chains and the tile are those of release 1.2,
+and the ID stays 0x52534402.
+
+**Release 1.3 missed its crosstalk target.** The bound of `make crosstalk`
+(flat setup at SS with every coupling capacitance counted twice) reads
+-109.3 ps on `core_clk` against a target of 0 ps (revision 2: -135.1 ps).
+`hclk` now reads +78.7 ps (was -22.1), the max-delay group +349.3 ps, and
+hold at FF with no coupling +0.6 ps. Three attempts ended between -136.3 and
+-109.3 ps (`runs/crosstalk_eco.rst`): the worst paths cross 11 to 14
+repeater stages from a quarter-stage register to an end tile, and every
+stage pays for its coupling at once under the bound. The item stays open in
+`signoff/pending` (`crosstalk_bound`), and `make signoff` reports the
+crosstalk step as failed.
+
+- The diagnosis takes the bound's 305 failing endpoints apart by class
+  (broadcast bus 211, merge path 89, top internal 4, fabric clock 1) with
+  `scripts/crosstalk_classes.tcl`, which reproduces the bound's worst slack
+  per group within 0.05 ps, and counts the spare tracks of each band
+  (specification, section 8.1).
+- The bus repeaters were placed by setup repair with no edge rule, which the
+  plan lacked (finding D1). Section 8.1 now holds a 117 ps edge rule at the
+  bound and a double-spacing rule for the nets with the most coupling.
+- The ECO (`flow/sd_top_si/si_eco.tcl`) resized 362 drivers to the edge rule
+  and rerouted 214 nets under the spacing rule. It added, removed and
+  restructured nothing, and its configuration `signoff/sd_top_si.toml` keeps
+  revision 2's ports, pins, order, outline, logic, clock tree and M8/M9.
+- The clock nets keep no rule: ruling them lost 25 ps of the bound and 12 ps
+  of hold (finding D2). The tile's ECO was tried and gained nothing, so the
+  tile is release 1.1's.
+
 ## Release 1.2
 
 Release 1.2 carries revision 2 of the top: STATUS bit 2 (IDLE) tells
@@ -160,10 +194,10 @@ budgets count from, and on the collection bus from the tiles
 
 Closed:
 
-- Specification, interface (revision 2), design review (DR-01 to DR-19 and
-  R2-01 to R2-13), integration notes with pin order, power joins, clock
-  latency, port slack, resets, configuration, scan chains and what revision
-  2 changes, in `doc/`.
+- Specification, interface (revision 2), design review (DR-01 to DR-19,
+  R2-01 to R2-13, XT-01 to XT-08 and D1 to D4), integration notes with pin
+  order, power joins, clock latency, port slack, resets, configuration, scan
+  chains and what revision 2 and release 1.3 change, in `doc/`.
 - Bit-exact model and its cases; RTL of both levels at full size; both
   testbenches pass on the RTL and on the netlists, with coverage and mutants
   within the sign-off bars. The frozen RTL, testbenches and cases are
@@ -175,19 +209,25 @@ Closed:
 - Revision 2 made as a functional ECO on release 1.1's routed top, within
   its targets (74 cells added of at most 100, 23 removed of at most 50, none
   moved), with its own sign-off configuration (`signoff/sd_top_rev2.toml`).
+- The crosstalk ECO of release 1.3 on revision 2's routed top, within its
+  goals (362 cells resized of at most 406, 184 moved of at most 400, none
+  added or removed), with its own sign-off configuration
+  (`signoff/sd_top_si.toml`), its diagnosis by class and three attempts
+  (`runs/crosstalk_eco.rst`).
 - Releases 1.0, 1.1 and 1.2 each signed off in one clean `make signoff` at
   the release bars; in release 1.2 the lock check was judged in that run.
 - Hand-off set with stand-alone SDC, a manifest and the cell-list report
-  (`make handoff`), now with the revision 2 top.
+  (`make handoff`), now with the top after its crosstalk ECO.
 - CI in three lanes (`runs/ci_lanes.rst`).
 
 Open:
 
-- Crosstalk: the bound of `make crosstalk` reads -135.1 ps of setup at SS
-  with every coupling capacitance counted twice (hold at FF with none:
-  +0.6 ps), on the broadcast bus into the east tiles and on the top's long
-  repeater nets (`runs/release_1_2.rst`, section 2). No limit bounds it; it
-  decides a later job.
+- Crosstalk, a missed target of release 1.3: the bound reads -109.3 ps of
+  setup on `core_clk` at SS with every coupling capacitance counted twice
+  (revision 2: -135.1 ps); `hclk` (+78.7 ps), the max-delay group
+  (+349.3 ps) and hold at FF (+0.6 ps) meet it. Three attempts are recorded
+  (`runs/crosstalk_eco.rst`), and the row `crosstalk_bound` stands in
+  `signoff/pending`.
 - The top's global routing ends 8 tracks over the router's reserve on 8
   gcell edges, each one track, in the south band beside the output FIFO;
   detailed routing is clean. Nine attempts are recorded
@@ -218,26 +258,30 @@ It runs the model's self-test, a rebuild of the generated cases, the
 project's own checks on their bad inputs, the testbenches with coverage and
 mutants of the tile and of revision 2's top (the frozen top keeps its lock,
 design and bench checks, since its coverage and mutants were judged at
-release 1.1), the reset-unknowns check, the tile from synthesis
+release 1.1, and the crosstalk ECO's configuration, which has revision 2's
+RTL and bench, runs lock and design), the reset-unknowns check, the tile from synthesis
 through placement with its equivalence check, scan shift, floorplan,
 banned-cell and SLVT checks, and early sign-off on both levels, in three
 lanes side by side (`CI_JOBS` cores, default `nproc`). `.ci/run` calls it.
 
-`make signoff` rebuilds both levels and revision 2's ECO from a clean build
-folder and writes the hand-off set. It then checks that the tile and the
-pre-ECO top equal release 1.1's routed netlists and DEFs byte for byte
-(`make frozen-check`), so the pre-ECO top, signed off in release 1.1, is not
-signed off again. It runs the tile's and revision 2's whole sign-offs one
-after the other and then the project's own checks on the routed levels:
-flat timing at SS and FF, the routed tile's equivalence with the RTL, the
-floorplan checks, scan shift and reset unknowns on the routed netlists,
-banned cells, the SLVT share, and the hold buffers by where they end.
-`make signoff SIGNOFF_ARGS=--release` holds both sign-offs to the release
-bars.
+`make signoff` rebuilds both levels, revision 2's ECO and the crosstalk ECO
+from a clean build folder and writes the hand-off set. It then checks that
+the tile, the pre-ECO top and revision 2 equal the routed netlists and DEFs
+of releases 1.1 and 1.2 byte for byte (`make frozen-check`), so the pre-ECO
+top and revision 2, signed off in those releases, are not signed off again.
+It runs the tile's and the ECO'd top's (`signoff/sd_top_si.toml`) whole
+sign-offs one after the other and then the project's own checks on the
+routed levels: flat timing at SS and FF, the crosstalk bound with its target
+check, the routed tile's equivalence with the RTL, the floorplan checks,
+scan shift and reset unknowns on the routed netlists, banned cells, the SLVT
+share, and the hold buffers by where they end. `make signoff
+SIGNOFF_ARGS=--release` holds both sign-offs to the release bars.
 
 Other targets: `make rev2` (revision 2's patch, synthesis, ECO, GDS and
-views), `make frozen-check`, `make crosstalk` (the crosstalk bound; `TOP_BUILD=build/sd_top_rev2`
-for revision 2), `make flat-timing`, `make place`, `make route`, `make final` (both levels),
+views), `make si` (the crosstalk ECO, its GDS and views), `make si-crosstalk`
+(the bound of the ECO'd top and its target check), `make frozen-check`,
+`make crosstalk` (the crosstalk bound; `TOP_BUILD=build/sd_top_rev2` for
+revision 2), `make flat-timing`, `make place`, `make route`, `make final` (both levels),
 `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner,
 stand-alone SDC for `func` and `shift`, the cell list and its report, and a
 manifest, in `build/handoff/`), `make cell-report-record`, `make scan-shift`,
@@ -257,8 +301,8 @@ two solvers), `make hold-report` (hold buffers by end), `make band-report`
 | `tb/` | testbenches of both levels, scan shift and reset-unknowns benches |
 | `tests/` | bit-exact model, its generator and cases, inputs of the own checks |
 | `constraints/` | SDC of both levels |
-| `flow/` | layout scripts by level and stage, and revision 2's ECO stage |
-| `eco/` | revision 2's patch of the RTL and testbench, release 1.1's checksums |
+| `flow/` | layout scripts by level and stage, revision 2's ECO stage and the crosstalk ECO |
+| `eco/` | revision 2's patch of the RTL and testbench, checksums of releases 1.1 and 1.2 |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `scripts/` | cell list, own checks, hand-off SDC, CI steps |
 | `signoff/` | sign-off configurations, locked limits, open items |
