@@ -92,3 +92,34 @@ top         3, all passed                        1,551 s
 All 16 steps passed, and the whole run took 1,551 s, 26 minutes. The top
 lane is still over the 20-minute aim: revision 2's step took 1,413 s, most
 of it the mutants. The frozen top's step took 138 s.
+
+5. Release 1.3
+==============
+
+The crosstalk ECO's configuration ``signoff/sd_top_si.toml`` has revision 2's
+RTL and testbench, which the top lane already runs with bench, coverage and
+mutants, so in CI it runs lock and design only (``signoff-si-rtl``, at the
+end of the top lane). The checks lane gained the self-tests of the crosstalk
+target check, the class script and the net geometry script, in
+``own-checks``. The following table gives two runs of ``.ci/run`` on clean
+clones of commit b1e9099 (release 1.3) with an empty HOME, one after the
+other on the otherwise idle machine of 15 cores: at the default
+``CI_JOBS`` (``nproc``, 15) and at ``CI_JOBS=4``.
+
+==========  ==========================  ==========================
+Lane        Default (15 cores)          ``CI_JOBS=4``
+==========  ==========================  ==========================
+checks      5 steps, 3 cores, 405 s     5 steps, 1 core, 791 s
+flow        8 steps, 3 cores, 301 s     8 steps, 1 core, 490 s
+top         4 steps, 9 cores, 578 s     4 steps, 2 cores, 1,291 s
+whole run   17 of 17 passed, 578 s      17 of 17 passed, 1,291 s
+==========  ==========================  ==========================
+
+At the default the run took 578 s, under the 20-minute aim, and revision 2's
+bench, coverage and mutants took 500 s of it, so the lanes were not
+rebalanced. At four cores it took 1,291 s, 21.5 minutes, over the aim:
+revision 2's step took 1,196 s on two cores, while the other two lanes
+ended after 791 and 490 s on one core each. The lanes' work there was about
+3,900 core-seconds, so a split that gave the top lane more cores once the
+flow lane ends might reach the aim; that was not tried. The new
+configuration's step took 5 to 6 s.

@@ -195,6 +195,13 @@ bound, max delay at SS         +363.0 ps    +349.3 ps
 bound, hold at FF              +0.6 ps      +0.6 ps
 top alone, setup at SS         +21.8 ps     +21.6 ps
 top alone, hold at FF          +13.1 ps     +13.1 ps
+sign-off setup at SS           +22.2 ps     +21.8 ps
+sign-off hold at FF            +13.1 ps     +13.1 ps
+flat setup at SS               +23.0 ps     +22.9 ps
+flat hold at FF                +13.1 ps     +13.1 ps
+power at the workload          515.7 mW     515.71 mW
+top's own power                6.26 mW      6.27 mW
+hold buffers of the top        2,292        2,292
 cell area                      3,235.0 um2  3,261.9 um2
 =============================  ===========  ===========
 
@@ -216,7 +223,8 @@ all                 305 (-12,309.5 ps)      186 (-6,899.8 ps)
 4. Not checked
 ==============
 
-The bound's figures after the ECO come from the build, not yet from a
-release run. The tile's ECO was run through the bound only, not through
+The sign-off, flat timing and power figures after the ECO are those of the
+recorded run (commit 95f3780) and the release run (``runs/release_1_3.rst``),
+which agree. The tile's ECO was run through the bound only, not through
 sign-off. The bound still leaves out timing windows, coupling between the
 top's and the tiles' wires, glitches and the shift mode.

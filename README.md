@@ -46,6 +46,17 @@ crosstalk step as failed.
   of hold (finding D2). The tile's ECO was tried and gained nothing, so the
   tile is release 1.1's.
 
+Release 1.3 is commit b1e9099. On that commit `make signoff
+SIGNOFF_ARGS=--release` ran from a clean checkout with an empty build folder
+in 90 minutes and ended SIGNOFF PASS at `sd_tile` (29 checks) and at the
+ECO'd top's configuration `sd_top_si` (31 checks) at the release bars, the
+lock check judged and passing and the record check passing at both. Every
+own step passed but the crosstalk bound, whose missed target is listed
+(`runs/release_1_3.rst`). The rebuilt tile, pre-ECO top and revision 2
+equalled releases 1.1 and 1.2 byte for byte, so their own sign-offs were
+left out of the run. To rebuild release 1.3, check out b1e9099 into a new
+folder, give it an empty `build/`, and run the same command.
+
 ## Release 1.2
 
 Release 1.2 carries revision 2 of the top: STATUS bit 2 (IDLE) tells
@@ -143,30 +154,32 @@ vias to the cells' pins. Crosstalk is not part of the sign-off run; release
 ## Targets and results
 
 The following table gives the specification's targets against the measured
-results of release 1.2. All figures come from its release run, of commit
-3c58753 (`runs/release_1_2.rst`), which repeats those of the recorded runs;
+results of release 1.3. All figures come from its release run, of commit
+b1e9099 (`runs/release_1_3.rst`), which repeats those of the recorded runs;
 the tile's are those of release 1.1, since its layout is unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; revision 2 top setup +22.2 ps, hold +13.1 ps | sign-off slack, every mode and corner |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; top setup +21.8 ps, hold +13.1 ps | sign-off slack, every mode and corner |
 | Fabric clock | 2.5 ns | met, in the top's slack check | sign-off slack |
 | Uncertainty | setup 28 ps, hold 8 ps | applied in both modes | constraints |
 | Vectors per tile | one per 56 cycles | 56 | `bench_tile_interval_cycles`, tile and top benches |
 | Throughput | 144 M vectors/s | 151.4 M vectors/s | 8 x 1,060 / 56 |
 | Tile latency | at most 128 cycles | 127, fixed | `bench_tile_latency_cycles` |
 | IDLE after the last item's end (revision 2) | 11 `hclk` edges (interface 1.4) | 10 | `bench_idle_bound_hclk_edges`, top bench |
-| ECO of revision 2 | at most 100 cells added, 50 removed, none moved | 74 added, 23 removed, none moved or resized | revision 2 sign-off, frozen check and goals |
-| Core clock skew across the hierarchy | 100 ps | 75.0 ps at SS, 51.2 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
-| Flat timing across the hierarchy | 0 | setup +23.0 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
+| Crosstalk bound (release 1.3 target) | at least 0 ps | **missed**: `core_clk` -109.3 ps at SS; `hclk` +78.7 ps, max delay +349.3 ps, hold at FF +0.6 ps | `make crosstalk` in `make signoff` (specification, section 8.1) |
+| Crosstalk ECO (release 1.3) | none added or removed, at most 406 resized and 400 moved | none added or removed, 362 resized, 184 moved | `sd_top_si` sign-off, frozen check and goals |
+| Top's own power (release 1.3) | at most 10% over 6.26 mW | 6.27 mW (+0.2%) | sign-off power less 8 x 63.68 mW |
+| Core clock skew across the hierarchy | 100 ps | 75.0 ps at SS, 51.3 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
+| Flat timing across the hierarchy | 0 | setup +22.9 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
 | Tile utilisation | 53% (outline fixed at RTL freeze) | 51.8% routed, outline unchanged | tile sign-off; floorplan check band 45 to 60% |
 | Tile outline (locked goal) | at most 20,094 um2 | 20,093 um2 (141.75 x 141.75 um) | tile sign-off |
 | Channels between tiles | at most 10 um | 8.15 um | floorplan check |
-| SLVT share per level | at most 25% | tile 0.27%, revision 2 top 0.01% (one cell) | `scripts/slvt_share.py`, final netlists |
-| Banned instances | none | none in the 20 netlists from synthesis to the ECO | `scripts/banned_cells.py` in `make signoff` |
+| SLVT share per level | at most 25% | tile 0.27%, top 0.01% (one cell) | `scripts/slvt_share.py`, final netlists |
+| Banned instances | none | none in the 22 netlists from synthesis to the ECOs | `scripts/banned_cells.py` in `make signoff` |
 | Static IR drop, tile | 2.0% of the 3% | 0.87% | tile sign-off (typical SRAM views: estimate) |
-| Static IR drop, top | 1.0% of the 3% | 0.56% VDD, 0.59% VSS | revision 2 sign-off (estimate) |
-| Power at the workload | none | 515.7 mW (tiles 63.68 mW each) | revision 2 sign-off, TT (estimate) |
+| Static IR drop, top | 1.0% of the 3% | 0.56% VDD, 0.59% VSS | top sign-off (estimate) |
+| Power at the workload | none | 515.7 mW (tiles 63.68 mW each) | top sign-off, TT (estimate) |
 
 ## Size
 
@@ -184,6 +197,9 @@ macros, without fillers), of release 1.0, of the build of commit
 | `sd_top` | 12,000 | 10,049 | 35,534 | 24,793 (19,757 cells, 5,036 taps) | 10,519 and 10,320 | 3,245 and 2,287 |
 | `sd_top` revision 2 (release 1.2) | | 10,054 | | 24,844 (19,808 cells, 5,036 taps) | | 3,255 and 2,292 |
 | whole detector | 228,000 (corrected 372,000) | 369,769 | 481,822 | 436,665 (1.2: 436,716) | 28,239 and 54,120 | 19,805 and 11,887 (1.2: 19,815 and 11,892) |
+
+Release 1.3's crosstalk ECO adds and removes no cell, so revision 2's counts
+hold for it.
 
 Most hold buffers left at the top end at a data input: on the stream inputs,
 whose registers are clocked later than the mean arrival that the port
@@ -214,8 +230,10 @@ Closed:
   added or removed), with its own sign-off configuration
   (`signoff/sd_top_si.toml`), its diagnosis by class and three attempts
   (`runs/crosstalk_eco.rst`).
-- Releases 1.0, 1.1 and 1.2 each signed off in one clean `make signoff` at
-  the release bars; in release 1.2 the lock check was judged in that run.
+- Releases 1.0, 1.1, 1.2 and 1.3 each signed off in one clean `make
+  signoff` at the release bars (SIGNOFF PASS at every level); in releases
+  1.2 and 1.3 the lock check was judged in that run. Release 1.3's own
+  crosstalk step failed on its missed target, listed below.
 - Hand-off set with stand-alone SDC, a manifest and the cell-list report
   (`make handoff`), now with the top after its crosstalk ECO.
 - CI in three lanes (`runs/ci_lanes.rst`).
@@ -228,19 +246,21 @@ Open:
   (+349.3 ps) and hold at FF (+0.6 ps) meet it. Three attempts are recorded
   (`runs/crosstalk_eco.rst`), and the row `crosstalk_bound` stands in
   `signoff/pending`.
-- The top's global routing ends 8 tracks over the router's reserve on 8
-  gcell edges, each one track, in the south band beside the output FIFO;
-  detailed routing is clean. Nine attempts are recorded
-  (`runs/area_power_recovery.rst`, section 5).
+- Global routing over the router's reserve: release 1.1's top ends 8 tracks
+  over on 8 gcell edges in the south band beside the output FIFO (nine
+  attempts in `runs/area_power_recovery.rst`, section 5), and the crosstalk
+  ECO's incremental routing of its ruled nets ends 116 tracks over on 78
+  edges, all with free tracks. Detailed routing is clean in both.
 - Six surviving mutants (tile 16, 94, 103, 105, top 104, and the same 104 in
   revision 2's draw) are argued unobservable in `signoff/pending`; the bars
   are met.
 - The power and drop figures rest on typical-only SRAM views (estimates).
 - The DRC deck runs on a sample of windows at each level, and ASAP7 has no
   LVS deck, so LVS traces metal and vias to the cells' pins.
-- CI's top lane is over the 20-minute aim on four cores: the whole run took
-  1,551 s on a clean clone of 3c58753, 1,413 s of it revision 2's bench,
-  coverage and mutants on two cores (`runs/ci_lanes.rst`, section 4).
+- CI is over the 20-minute aim on four cores: on a clean clone of b1e9099
+  on an idle machine the whole run took 1,291 s with `CI_JOBS=4`, 1,196 s of
+  it revision 2's bench, coverage and mutants on two cores, and 578 s at the
+  default of 15 cores (`runs/ci_lanes.rst`, section 5).
 
 ## Building and testing
 
