@@ -271,10 +271,17 @@ the test or run that covers it (``sd_top_tb`` of revision 2, run by
        first loaded snapshot and the twelfth-edge bound could not be
        derived.
      - medium
-     - Priming is an ordinary loop whose snapshot is not loaded and which
-       clears the busy flag. The bound after a bus reset is the later of
-       the release bound and the item bound.
-     - ``+test=idle_reset`` (``hresetn`` pulses alone, idle and in traffic)
+     - The interface describes the first handshake after the release as
+       built: it completes at the eighth edge with no loop and loads
+       nothing, the window of the first loaded snapshot (eleventh or
+       twelfth edge) reaches back into the bus reset, and IDLE is held 1
+       from the fifteenth edge at the latest, or from the item bound if
+       that is later.
+     - ``+test=idle_reset`` (``hresetn`` pulses alone, idle and in traffic),
+       for a bus reset with no item ending in it. An item that ends in the
+       bus reset rests on analysis of the RTL. No run places one there, and
+       the bench's release check still holds the twelfth edge, so it would
+       report that case as an error.
    * - R2-07
      - A vector accepted just after the snapshot that reads idle is not yet
        counted in VECTORS read after IDLE = 1. "The same transfer" cannot

@@ -273,6 +273,12 @@ crossing in two-stage synchronisers or under a toggle handshake. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps, with 5% OCV derates on cells
 and nets.
 
+Either clock may be stopped while the other runs, outside a reset, and
+nothing is lost. A handshake waits for the stopped side and completes when
+its clock runs again. While ``core_clk`` is stopped, STATUS, VECTORS and
+DROPS keep their last snapshot, so the edge bounds of interface sections
+1.2 and 1.4 count only while ``core_clk`` runs.
+
 4.2 Insertion delay
 -------------------
 
@@ -412,7 +418,8 @@ at one ``hclk`` edge for every register, the third after ``hresetn`` falls
 ``hclk`` cycle after it is taken. The registers return to their reset values,
 and these reach the core at the transfer that ends the reset, which starts
 seven ``hclk`` cycles after the release. Traffic in the core domain goes on
-without a stop (specification, section 5.5).
+without a stop (specification, section 5.5). STATUS.CORE_READY keeps its
+value through a bus reset alone, since it follows the core domain.
 
 6.3 Start-up and programming
 ----------------------------
@@ -427,15 +434,24 @@ A detector is brought up in the following steps.
    ``core_rst_n`` after at least two ``core_clk`` cycles, in either order.
 3. Wait until STATUS.CORE_READY reads 1. The core domain is then out of
    reset and configured, and ``qr_ready`` is 1.
-4. Write BUDGET, RADIUS and SCALE where the defaults do not fit, and wait
-   until STATUS.CFG_BUSY reads 0.
+4. Write BUDGET, RADIUS and SCALE where the defaults do not fit. Then, in
+   every case, also when nothing was written, wait until STATUS.CFG_BUSY
+   reads 0.
 5. Start the tone stream.
 
-After reset the detector runs with B = 47, R0 = 0x1FFFF (no pruning before
-the list fills) and a scale of 16. A register write reaches the core within
-about ten ``hclk`` cycles, and STATUS.CFG_BUSY reads 1 until it has. A
-vector accepted on the tone stream after STATUS.CFG_BUSY has read 0 uses the
-new values. Vectors use the configuration present at their tile when they
+Once STATUS.CFG_BUSY has read 0 after a reset, the detector runs with the
+register values, which are B = 47, R0 = 0x1FFFF (no pruning before the list
+fills) and a scale of 16 when nothing was written. STATUS.CFG_BUSY reads 1
+until a register write has reached the core. A STATUS read whose address
+phase ends at the fifth rising ``hclk`` edge after the edge that ends the
+write's data phase returns CFG_BUSY = 0 when no transfer was in flight, and
+one that ends at the seventh edge when the write met a transfer in flight,
+unless another write or a reset follows. These counts hold for the RTL. A
+real synchroniser can take a toggle one edge later at each crossing, so
+firmware should allow one more edge for each crossing, which gives the
+seventh edge, or the eleventh behind a transfer in flight. A vector
+accepted on the tone stream after STATUS.CFG_BUSY has read 0 uses the new
+values. Vectors use the configuration present at their tile when they
 start, so a change is safe in traffic (interface, section 1.3).
 
 7. Scan

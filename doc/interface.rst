@@ -57,24 +57,35 @@ taken. ``llr_valid`` does not wait for ``llr_ready``.
 
 The register file answers AHB-Lite transfers with zero wait states. An
 address phase is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]``
-are 1 and ``hresetn`` is 1. Write data of a byte or halfword transfer update
-only their byte lanes. Addresses not listed read 0 and ignore writes, and
-every transfer gets an OKAY response. The following table gives the
-registers. Revision 2 adds STATUS.IDLE and raises the revision byte of ID to
-2. Revision 1 reads 0 in STATUS bit 2, and every other register, port and
-stream is the same in both revisions.
+are 1 and ``hresetn`` is 1. Byte lanes are little-endian, so the byte at
+address 4n + k is on bits 8k+7:8k of ``ahb_wdata`` and ``ahb_rdata``. Write
+data of a byte or halfword transfer update only their byte lanes. Every
+write to BUDGET, RADIUS or SCALE starts a configuration transfer, also one
+whose lanes leave the register unchanged. Addresses not listed read 0. A
+write to them or to a read-only register is ignored and starts no transfer,
+so CFG_BUSY stays 0. Every transfer gets an OKAY response. The following
+table gives the registers. Revision 2 adds STATUS.IDLE and raises the
+revision byte of ID to 2. Revision 1 reads 0 in STATUS bit 2, and every
+other register, port and stream is the same in both revisions.
 
 =======  ========  ====  =====  ===========  ===================================
 Offset   Name      Type  Bits   Reset        Function
 =======  ========  ====  =====  ===========  ===================================
-0x000    BUDGET    rw    5:0    47           expansion budget B, slots; writes
-                                             clamp to 16..47
+0x000    BUDGET    rw    5:0    47           expansion budget B, slots. A
+                                             write takes bits 5:0, ignores
+                                             bits 31:6 and clamps to 16..47
+                                             (100 gives 36, 64 gives 16)
 0x004    RADIUS    rw    16:0   0x1FFFF      initial radius R0
 0x008    SCALE     rw    7:0    16           LLR scale
 0x00C    STATUS    ro    0      1            CFG_BUSY, a transfer is pending or
                                              in flight
-                         1      0            CORE_READY, the core domain is out
-                                             of reset and configured
+                         1      0 (core)     CORE_READY, the core domain is out
+                                             of reset and configured. It
+                                             follows the core domain and is
+                                             not reset by ``hresetn``. A core
+                                             reset clears it until its
+                                             configuration transfer has
+                                             arrived
                          2      0            IDLE, no accepted item is on its
                                              way (revision 2, section 1.4)
 0x010    VECTORS   ro    31:0   0            results delivered on the LLR stream
@@ -94,8 +105,10 @@ and never before that edge. While a carry ripples in the core counters the
 snapshot waits for it, and the bound is the eighth edge. A carry follows
 every 256th dropped row and every 65,536th result. Only when carries of the
 result count and of both lower bytes of the drop count follow each other
-directly can the bound reach the ninth edge. A read returns the register as
-it stood before the ``hclk`` edge that ends the read's address phase.
+directly can the bound reach the ninth edge. The rows that a vector dropped
+are counted in DROPS when its result is written into the output FIFO, at
+least two ``core_clk`` edges ahead of its transfer on ``llr_``, and the same
+bounds hold for DROPS counted from the ``core_clk`` edge of that write.
 
 The bound follows from the handshake. The count is whole two ``core_clk``
 edges after the transfer. The request passes two synchroniser stages, and
@@ -111,6 +124,12 @@ and the next loop takes three. The loop that just misses a transfer began
 before it, and the next loop counts it, so the two end by the seventh
 ``hclk`` edge after the transfer. A carry of one or two cycles can make both
 loops take four cycles, and three cycles of carries can make one take five.
+
+A read returns the register as it stood before the ``hclk`` edge that ends
+the read's address phase, with a write whose data phase ends at that edge
+included. A read that directly follows a write to the same register
+therefore returns the written value, and a STATUS read that directly follows
+any register write returns CFG_BUSY = 1.
 
 1.3 Requests that meet
 ----------------------
@@ -188,9 +207,21 @@ accepted at edge T - 1 is seen by the next snapshot.
 
 The core side of the status handshake is not reset by ``core_rst_n``. During
 a core reset the busy flag is held set and the counters are held at 0, and
-the handshake goes on. The first handshake after the release of ``hresetn``
-is an ordinary loop whose snapshot is not loaded (it primes the core side),
-and that snapshot clears the busy flag like any other.
+the handshake goes on.
+
+The bus reset leaves the fabric side's request and its synchronised
+acknowledge both at 0. After the release of ``hresetn`` the fabric side
+waits out a settling count of seven ``hclk`` cycles and then completes a
+handshake at once, at the eighth rising edge, with no loop through the core
+side. That completion loads nothing and toggles the request. The snapshot of
+the loop that it starts is the first one loaded, held from the eleventh or
+twelfth edge after the release when no carry ripples. Its window begins at
+the last snapshot that the core side took before it, which is either the
+last one before the bus reset or the one that the core side took when the
+reset forced the request low. It therefore reads 0 when an item ended after
+that snapshot, in the bus reset or after the release. The second loaded
+snapshot, held three or four edges later, is the first whose window begins
+after the release.
 
 The edge counts below hold for the RTL, in which a synchroniser takes a
 toggle at the first edge after it. A real synchroniser can take it one edge
@@ -211,26 +242,38 @@ acceptance of an item           every snapshot held from the seventh rising
                                 with carries) was taken two or more
                                 ``core_clk`` edges after it, and reads idle
                                 only once the item has ended
-release of ``hresetn``          0 until the first loaded snapshot, which is
-                                held from the twelfth rising ``hclk`` edge
-                                after the release at the latest
+release of ``hresetn``          0 until the first loaded snapshot. Held 1
+                                from the fifteenth rising ``hclk`` edge after
+                                the release at the latest, the sixteenth when
+                                a carry ripples and the seventeenth only when
+                                carries of the result count and of both lower
+                                bytes of the drop count follow each other
+                                directly, or from the item bound if that is
+                                later
 core reset taking effect (the   held 0 from the seventh rising ``hclk`` edge
 third or fourth ``core_clk``    after that ``core_clk`` edge at the latest,
 edge after ``core_rst_n``       until after the reset ends. CORE_READY then
 falls, specification 5.5)       reads 0 as well and shows the reason
 end of a core reset, with no    held 1 from the twelfth rising ``hclk`` edge
 item accepted                   after the ``core_clk`` edge at which the reset
-                                ends
+                                ends, the eighteenth after ``core_rst_n``
+                                rises (specification 5.5)
 ==============================  ================================================
 
 The bound after an item is the first snapshot taken two or more
 ``core_clk`` edges after the end, which clears the busy flag, followed by
-one more handshake loop, of three or four ``hclk`` cycles. Back-pressure on ``llr_`` only moves the end of each vector,
-and the bound counts from the latest end. After a release of ``hresetn`` the
-bound is the later of the release bound and the item bound. Items on their
-way at a core reset are discarded. IDLE may read 1 while CORE_READY is
-still 0, before the first configuration transfer after a core reset has
-arrived.
+one more handshake loop, of three or four ``hclk`` cycles. Back-pressure on
+``llr_`` only moves the end of each vector, and the bound counts from the
+latest end. The release bound counts two loops from the eighth edge after
+the release, one for each of the first two loaded snapshots. Without
+carries a loop takes three or four cycles and never four twice in a row,
+which gives the fifteenth edge. A carry of one or two cycles can make both
+loops take four, and three cycles of carries can make one take five, as in
+section 1.2. An item that ended in the bus reset or soon after the release
+can read as on its way until the second loaded snapshot, so the release
+bound covers it even where its own item bound falls earlier. Items on their way
+at a core reset are discarded. IDLE may read 1 while CORE_READY is still 0,
+before the first configuration transfer after a core reset has arrived.
 
 VECTORS, DROPS and IDLE are loaded from one snapshot at one ``hclk`` edge. A
 read of STATUS that returns IDLE = 1 therefore shows that every vector
