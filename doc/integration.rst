@@ -398,13 +398,14 @@ Neither level has an asynchronously reset flip-flop, since the ASAP7 scan
 flops have no reset pin. Both clocks must therefore run while either reset is
 low. ``core_rst_n`` may be asserted and released at any time. It passes a
 two-stage synchroniser on ``core_clk``, so it must stay low for at least two
-``core_clk`` cycles to be seen. Inside, the reset is stretched to at least 16
-cycles and reaches the tiles three cycles later through the bus stages.
-``qr_ready`` and ``llr_valid`` are 0 from two cycles after the assertion
-until a configuration transfer has completed after the release. While the
-core domain is in reset, the output FIFO is emptied, vectors in flight are
-discarded and the status counters restart at 0. The channel stores keep their
-contents (specification, sections 4.6 and 5.5).
+``core_clk`` cycles to be seen. Inside, the reset is stretched. It ends at
+the eighteenth ``core_clk`` edge after ``core_rst_n`` rises (one later when
+the rise meets an edge), and at the tiles three cycles later through the bus
+stages. ``qr_ready`` and ``llr_valid`` are 0 from two cycles after the
+assertion until a configuration transfer has completed after the release.
+While the core domain is in reset, the output FIFO is emptied, vectors in
+flight are discarded and the status counters restart at 0. The channel
+stores keep their contents (specification, sections 4.6 and 5.5).
 
 6.2 Bus reset
 -------------

@@ -13,7 +13,8 @@ Rubicon-SD detector: specification
 Rubicon-SD is a 4x4 MIMO list sphere detector for 64-QAM. It takes the QR
 block's tone stream, searches each rotated received vector with a depth-first
 tree search that is pipelined across the four tree levels, and sends 24
-five-bit max-log LLRs per tone to the LDPC decoder in tone order. The search
+five-bit max-log LLRs per tone to the LDPC decoder in stream order, which is
+tone order when the QR block sends the tones in order. The search
 follows "Staggered Sphere Decoding for MIMO detection", section III: each tree
 level has its own node processor and stack, children are enumerated by region
 lookup instead of sorting, stacks have a fixed depth and drop on overflow, and
@@ -62,8 +63,8 @@ Kind    Item                   Payload in ``qr_data``
 
 The received vector values are two's complement, in the order y1 real, y1
 imaginary, y2 real, and so on to y4 imaginary. The matrix values are 12-bit
-two's complement, in the order r11, r22, r33, r44, then the real and
-imaginary parts of r12, r13, r14, r23, r24 and r34. The diagonal is real and
+two's complement, in the order r11, r22, r33, r44, Re r12, Im r12, Re r13,
+Im r13, and so on through r14, r23 and r24 to Im r34. The diagonal is real and
 must be positive (1 to 2047). Unused payload bits are ignored. R and y share
 one scale, so that y = R s + n with s in odd integers.
 
@@ -395,14 +396,17 @@ latency behaviour never changes.
 4.6 Tile reset
 --------------
 
-``core_rst_n`` is a synchronous, active-low reset in the tile. From the
-cycle after it is first sampled low until it rises, ``out_valid`` is 0.
-``in_`` transfers are ignored while it is low, and every vector in flight is
-discarded. The phase bit, the context toggle and all valid flags
-clear. The channel store keeps its contents through a reset, so a vector after the
-reset uses the last matrix of its row, written before or after it. Path-SRAM
-rows are always written before they are read. A vector in the first cycle with
-``core_rst_n`` high is accepted.
+``core_rst_n`` is a synchronous, active-low reset in the tile, and a reset
+of one cycle is enough. From the cycle after it is first sampled low until
+it rises, ``out_valid`` is 0. ``in_`` transfers are ignored while it is low,
+and every vector in flight is discarded. The phase bit, the context toggle
+and all valid flags clear. The channel store keeps its contents through a
+reset, so a vector after the reset uses the last matrix of its row, written
+before or after it. The low-beat register keeps its contents as well, so a
+high beat after a reset with no new low beat takes its low half from the
+last low beat before the reset. Path-SRAM rows are always written before
+they are read. A vector in the first cycle with ``core_rst_n`` high is
+accepted.
 
 5. Top level
 ============
@@ -439,7 +443,7 @@ it and encodes the tile number of the valid one. The LLR tone is rebuilt as
 {row, tile}.
 
 Start slots are distinct and latencies equal, so results reach the merge one
-at a time and in dispatch order (DR-13).
+at a time and in stream order (DR-13).
 
 5.3 Output FIFO
 ---------------
@@ -475,14 +479,17 @@ readable registers.
 -------------------------
 
 ``core_rst_n`` is asynchronous at its pin and passes through a two-stage
-synchroniser in the core domain. The synchronised reset is stretched to at
-least 16 cycles, so that results already on the collection bus are flushed and
-the fabric side always sees the reset-done signal fall and rise. The stretched
-reset resets the top's core logic and is pipelined to the tiles through the
-bus stages. While the core domain is in
-reset, ``qr_ready`` and ``llr_valid`` are 0, the FIFO is emptied and vectors
-in flight are discarded. The counters restart at 0. The configuration returns
-to the fabric side's values at the transfer that ends the reset.
+synchroniser in the core domain. The synchronised reset is stretched to
+last at least 16 cycles, and it ends 16 cycles after the synchronised
+release, at the eighteenth ``core_clk`` edge after ``core_rst_n`` rises (one
+later when the rise meets an edge). Results already on the collection bus
+are therefore flushed, and the fabric side always sees the reset-done signal
+fall and rise. The stretched reset resets the top's core logic and is
+pipelined to the tiles through the bus stages, where it ends three cycles
+later. While the core domain is in reset, ``qr_ready`` and ``llr_valid`` are
+0, the FIFO is emptied and vectors in flight are discarded. The counters
+restart at 0. The configuration returns to the fabric side's values at the
+transfer that ends the reset.
 
 ``hresetn`` may fall at any time, as AMBA allows, and is released
 synchronously to ``hclk`` by the system. Every ``hclk`` register (the register
@@ -693,7 +700,7 @@ Layer  Tile                          Top
 M1/M2  rails, 0.018 um, every row    rails in the bands and west column
 M5     0.12 um pairs every 2.7 um    0.12 um pairs every 5.4 um, bands
        (the pins)                    and west column only
-M6     none                          0.576 um pairs every 5.4 um
+M6     none                          0.576 um pairs every 5.67 um
 M7     none                          0.544 um pairs every 2.7 um
 M8     none                          2.0 um pairs every 10.8 um
 M9     none                          2.0 um pairs every 10.8 um (the pins)

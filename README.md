@@ -4,7 +4,8 @@ Rubicon-SD is a 4x4 MIMO list sphere detector for 64-QAM, for a Wi-Fi 7
 access-point baseband. It takes each tone's triangular channel matrix and
 rotated received vector from the QR block, runs a depth-first tree search
 that is pipelined across the four tree levels, and sends 24 five-bit max-log
-LLRs per tone to the LDPC decoder in tone order. Eight identical hardened
+LLRs per tone to the LDPC decoder in stream order, which is tone order when
+the QR block sends the tones in order. Eight identical hardened
 tiles (`sd_tile`, six SRAM macros each, 48 in all) sit under the top level
 `sd_top`, which deals tones to them, merges their results and holds an
 AHB-Lite register file. The design is built for ASAP7 with an approved cell
@@ -146,10 +147,12 @@ check out e65f1f3 into a new folder, give it an empty `build/`, and run the
 same command; everything it needs is in that commit.
 
 No release covers the following. The DRC deck runs on a sample of windows
-at each level. The SRAM macros have typical views only, so the power and
-drop figures are estimates. ASAP7 has no LVS deck, so LVS traces metal and
-vias to the cells' pins. Crosstalk is not part of the sign-off run; release
-1.2 bounds it outside it (`make crosstalk`).
+at each level. The SRAM macros have typical views only, so the timing, power
+and drop figures are estimates: setup, hold and skew rest on those views
+(derated by 10%) for every path to or from a macro pin (integration notes,
+section 8.1). ASAP7 has no LVS deck, so LVS traces metal and vias to the
+cells' pins. The sign-off command does not analyse crosstalk, and `make
+signoff` bounds it in a step of its own (`make crosstalk`).
 
 ## Targets and results
 
@@ -160,18 +163,18 @@ the tile's are those of release 1.1, since its layout is unchanged.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; top setup +21.8 ps, hold +13.1 ps | sign-off slack, every mode and corner |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | tile setup +30.9 ps, hold +13.4 ps; top setup +21.8 ps, hold +13.1 ps | sign-off slack, every mode and corner (typical SRAM views: estimate) |
 | Fabric clock | 2.5 ns | met, in the top's slack check | sign-off slack |
 | Uncertainty | setup 28 ps, hold 8 ps | applied in both modes | constraints |
 | Vectors per tile | one per 56 cycles | 56 | `bench_tile_interval_cycles`, tile and top benches |
 | Throughput | 144 M vectors/s | 151.4 M vectors/s | 8 x 1,060 / 56 |
 | Tile latency | at most 128 cycles | 127, fixed | `bench_tile_latency_cycles` |
 | IDLE after the last item's end (revision 2) | 11 `hclk` edges (interface 1.4) | 10 | `bench_idle_bound_hclk_edges`, top bench |
-| Crosstalk bound (release 1.3 target) | at least 0 ps | **missed**: `core_clk` -109.3 ps at SS; `hclk` +78.7 ps, max delay +349.3 ps, hold at FF +0.6 ps | `make crosstalk` in `make signoff` (specification, section 8.1) |
+| Crosstalk bound (release 1.3 target) | at least 0 ps | **missed**: `core_clk` -109.3 ps at SS; `hclk` +78.7 ps, max delay +349.3 ps, hold at FF +0.6 ps | `make crosstalk` in `make signoff` (specification, section 8.1; estimate) |
 | Crosstalk ECO (release 1.3) | none added or removed, at most 406 resized and 400 moved | none added or removed, 362 resized, 184 moved | `sd_top_si` sign-off, frozen check and goals |
 | Top's own power (release 1.3) | at most 10% over 6.26 mW | 6.27 mW (+0.2%) | sign-off power less 8 x 63.68 mW |
-| Core clock skew across the hierarchy | 100 ps | 75.0 ps at SS, 51.3 ps at FF | flat timing of the hand-off set (specification, section 6.3) |
-| Flat timing across the hierarchy | 0 | setup +22.9 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set |
+| Core clock skew across the hierarchy | 100 ps | 75.0 ps at SS, 51.3 ps at FF | flat timing of the hand-off set (specification, section 6.3; estimate) |
+| Flat timing across the hierarchy | 0 | setup +22.9 ps at SS, hold +13.1 ps at FF | flat timing of the hand-off set (estimate) |
 | Tile utilisation | 53% (outline fixed at RTL freeze) | 51.8% routed, outline unchanged | tile sign-off; floorplan check band 45 to 60% |
 | Tile outline (locked goal) | at most 20,094 um2 | 20,093 um2 (141.75 x 141.75 um) | tile sign-off |
 | Channels between tiles | at most 10 um | 8.15 um | floorplan check |
@@ -254,7 +257,14 @@ Open:
 - Six surviving mutants (tile 16, 94, 103, 105, top 104, and the same 104 in
   revision 2's draw) are argued unobservable in `signoff/pending`; the bars
   are met.
-- The power and drop figures rest on typical-only SRAM views (estimates).
+- The top bench's check of IDLE after a bus reset still holds the twelfth
+  edge of the earlier interface text, and no run ends an item inside a bus
+  reset, the case in which the first loaded snapshot still reads 0 and IDLE
+  is held 1 only from the fourteenth or fifteenth edge (interface, section
+  1.4; design review R2-06). The bench is locked, and the case rests on
+  analysis of the RTL.
+- The timing, power and drop figures rest on typical-only SRAM views
+  (estimates).
 - The DRC deck runs on a sample of windows at each level, and ASAP7 has no
   LVS deck, so LVS traces metal and vias to the cells' pins.
 - CI is over the 20-minute aim on four cores: on a clean clone of b1e9099
