@@ -278,10 +278,10 @@ the test or run that covers it (``sd_top_tb`` of revision 2, run by
        from the fifteenth edge at the latest, or from the item bound if
        that is later.
      - ``+test=idle_reset`` (``hresetn`` pulses alone, idle and in traffic),
-       for a bus reset with no item ending in it. An item that ends in the
-       bus reset rests on analysis of the RTL. No run places one there, and
-       the bench's release check still holds the twelfth edge, so it would
-       report that case as an error.
+       for a bus reset with no item ending in it. A last item that ends in
+       the bus reset rests on analysis of the RTL. No run ends the last
+       item there, and the bench's release check holds the twelfth edge, so
+       it would report that case as an error.
    * - R2-07
      - A vector accepted just after the snapshot that reads idle is not yet
        counted in VECTORS read after IDLE = 1. "The same transfer" cannot
@@ -294,7 +294,7 @@ the test or run that covers it (``sd_top_tb`` of revision 2, run by
    * - R2-08
      - A low beat held by its tile until the high beat had no defined end.
      - low
-     - Its end is its load into the tile's low-beat register, at the fifth
+     - Its end is its load into the tile's low-beat register, at the fourth
        edge after it leaves the skid buffer, like the high beat's write.
      - ``+test=idle`` (single low and high beats)
    * - R2-09

@@ -60,10 +60,11 @@ address phase is taken when ``ahb_sel``, ``ahb_ready`` and ``ahb_trans[1]``
 are 1 and ``hresetn`` is 1. Byte lanes are little-endian, so the byte at
 address 4n + k is on bits 8k+7:8k of ``ahb_wdata`` and ``ahb_rdata``. Write
 data of a byte or halfword transfer update only their byte lanes. Every
-write to BUDGET, RADIUS or SCALE starts a configuration transfer, also one
-whose lanes leave the register unchanged. Addresses not listed read 0. A
-write to them or to a read-only register is ignored and starts no transfer,
-so CFG_BUSY stays 0. Every transfer gets an OKAY response. The following
+write to BUDGET, RADIUS or SCALE is followed by a configuration transfer
+that carries it, also one whose lanes leave the register unchanged, and
+writes that meet one pending transfer share it. Addresses not listed read
+0. A write to them or to a read-only register is ignored and starts no
+transfer, so CFG_BUSY stays 0. Every transfer gets an OKAY response. The following
 table gives the registers. Revision 2 adds STATUS.IDLE and raises the
 revision byte of ID to 2. Revision 1 reads 0 in STATUS bit 2, and every
 other register, port and stream is the same in both revisions.
@@ -128,8 +129,8 @@ loops take four cycles, and three cycles of carries can make one take five.
 A read returns the register as it stood before the ``hclk`` edge that ends
 the read's address phase, with a write whose data phase ends at that edge
 included. A read that directly follows a write to the same register
-therefore returns the written value, and a STATUS read that directly follows
-any register write returns CFG_BUSY = 1.
+therefore returns the new value, and a STATUS read that directly follows a
+write to BUDGET, RADIUS or SCALE returns CFG_BUSY = 1.
 
 1.3 Requests that meet
 ----------------------
@@ -216,10 +217,10 @@ handshake at once, at the eighth rising edge, with no loop through the core
 side. That completion loads nothing and toggles the request. The snapshot of
 the loop that it starts is the first one loaded, held from the eleventh or
 twelfth edge after the release when no carry ripples. Its window begins at
-the last snapshot that the core side took before it, which is either the
-last one before the bus reset or the one that the core side took when the
-reset forced the request low. It therefore reads 0 when an item ended after
-that snapshot, in the bus reset or after the release. The second loaded
+the last snapshot that the core side took before it, which can date from
+before the bus reset or from within it, for example when the reset forced
+the request low. It therefore reads 0 when an item ended after that
+snapshot, in the bus reset or after the release. The second loaded
 snapshot, held three or four edges later, is the first whose window begins
 after the release.
 

@@ -151,8 +151,8 @@ at each level. The SRAM macros have typical views only, so the timing, power
 and drop figures are estimates: setup, hold and skew rest on those views
 (derated by 10%) for every path to or from a macro pin (integration notes,
 section 8.1). ASAP7 has no LVS deck, so LVS traces metal and vias to the
-cells' pins. The sign-off command does not analyse crosstalk, and `make
-signoff` bounds it in a step of its own (`make crosstalk`).
+cells' pins. The sign-off command does not analyse crosstalk, which `make
+signoff` only bounds in a step of its own (`make crosstalk`).
 
 ## Targets and results
 
@@ -257,10 +257,10 @@ Open:
 - Six surviving mutants (tile 16, 94, 103, 105, top 104, and the same 104 in
   revision 2's draw) are argued unobservable in `signoff/pending`; the bars
   are met.
-- The top bench's check of IDLE after a bus reset still holds the twelfth
-  edge of the earlier interface text, and no run ends an item inside a bus
-  reset, the case in which the first loaded snapshot still reads 0 and IDLE
-  is held 1 only from the fourteenth or fifteenth edge (interface, section
+- The top bench checks IDLE after a bus reset against the twelfth edge
+  after the release, and no run lets the last item end inside a bus reset,
+  the case in which the first loaded snapshot still reads 0 and IDLE is
+  held 1 only from the fourteenth or fifteenth edge (interface, section
   1.4; design review R2-06). The bench is locked, and the case rests on
   analysis of the RTL.
 - The timing, power and drop figures rest on typical-only SRAM views
