@@ -447,18 +447,18 @@ B = 47, R0 = 0x1FFFF (no pruning before the list fills) and a scale of 16.
 STATUS.CFG_BUSY reads 1 until a register write has reached the core. A
 STATUS read whose address phase ends at the fifth rising ``hclk`` edge after
 the edge that ends the write's data phase returns CFG_BUSY = 0 when no
-transfer was in flight, and one that ends at the seventh edge when the
-write met a transfer in flight, unless another write or a reset follows.
-The transfer that ends a bus reset starts at the eighth edge after the
-release, so a write whose data phase ends at one of the first seven edges
-joins it, and CFG_BUSY reads 0 in a read ending at the twelfth edge after
-the release. These counts hold for the RTL. A real synchroniser can take a
-toggle one edge later at each crossing, so firmware should allow one more
-edge for each crossing, which gives the seventh edge after the write, the
-eleventh behind a transfer in flight and the fourteenth after the release. A vector
-accepted on the tone stream after STATUS.CFG_BUSY has read 0 uses the new
-values. Vectors use the configuration present at their tile when they
-start, so a change is safe in traffic (interface, section 1.3).
+transfer was in flight, and one that ends at the seventh edge when the write
+met a transfer in flight, unless another write or a reset follows. The
+transfer that ends a bus reset starts at the eighth edge after the release,
+so a write whose data phase ends at one of the first seven edges joins it,
+and CFG_BUSY reads 0 in a read ending at the twelfth edge after the release.
+These counts hold for the RTL. A real synchroniser can take a toggle one
+edge later at each crossing, so firmware should allow one more edge for each
+crossing, which gives the seventh edge after the write, the eleventh behind
+a transfer in flight and the fourteenth after the release. A vector accepted
+on the tone stream after STATUS.CFG_BUSY has read 0 uses the new values.
+Vectors use the configuration present at their tile when they start, so a
+change is safe in traffic (interface, section 1.3).
 
 7. Scan
 =======

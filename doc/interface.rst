@@ -62,11 +62,11 @@ address 4n + k is on bits 8k+7:8k of ``ahb_wdata`` and ``ahb_rdata``. Write
 data of a byte or halfword transfer update only their byte lanes. Every
 write to BUDGET, RADIUS or SCALE is followed by a configuration transfer
 that carries it, also one whose lanes leave the register unchanged, and
-writes that meet one pending transfer share it. Addresses not listed read
-0. A write to them or to a read-only register is ignored and starts no
-transfer, so CFG_BUSY stays 0. Every transfer gets an OKAY response. The following
-table gives the registers. Revision 2 adds STATUS.IDLE and raises the
-revision byte of ID to 2. Revision 1 reads 0 in STATUS bit 2, and every
+writes that meet one pending transfer share it. Addresses not listed read 0.
+A write to them or to a read-only register is ignored and starts no
+transfer, so CFG_BUSY stays 0. Every transfer gets an OKAY response. The
+following table gives the registers. Revision 2 adds STATUS.IDLE and raises
+the revision byte of ID to 2. Revision 1 reads 0 in STATUS bit 2, and every
 other register, port and stream is the same in both revisions.
 
 =======  ========  ====  =====  ===========  ===================================
